@@ -225,18 +225,21 @@ WRITE
 
 INSERT
     The length ``n`` is given by ``mask``, which must be ``2**n - 1`` with
-    ``n`` from 1 to 32. Window bytes from ``offset`` onwards move ``n`` bytes
-    up, and data bytes 0 to ``n - 1`` take bytes ``offset`` to
-    ``offset + n - 1``. ``head_end`` grows by ``n``. The window must be READY,
-    ``offset`` must lie from ``head_start`` to ``head_end``, and
-    ``head_end + tail_count + n`` must be at most 256.
+    ``n`` from 1 to 32. Window bytes ``offset`` to
+    ``head_end + tail_count - 1`` move ``n`` bytes up, and data bytes 0 to
+    ``n - 1`` take bytes ``offset`` to ``offset + n - 1``. ``head_end`` grows
+    by ``n``. The window must be READY, ``offset`` must lie from
+    ``head_start`` to ``head_end``, and ``head_end + tail_count + n`` must be
+    at most 256. Bytes above the new ``head_end + tail_count - 1`` become
+    unspecified.
 
 DELETE
     The length ``n`` is given by ``mask`` as for INSERT. Window bytes from
-    ``offset + n`` onwards move ``n`` bytes down to ``offset``. ``head_end``
-    falls by ``n``. The window must be READY, ``offset`` must be at least
-    ``head_start``, and ``offset + n`` at most ``head_end``. The top ``n``
-    bytes of the window become unspecified.
+    ``offset + n`` to ``head_end + tail_count - 1`` move ``n`` bytes down to
+    ``offset``. ``head_end`` falls by ``n``. The window must be READY,
+    ``offset`` must be at least ``head_start``, and ``offset + n`` at most
+    ``head_end``. Bytes above the new ``head_end + tail_count - 1`` become
+    unspecified.
 
 COMMIT
     The window must be READY. It moves to COMMITTING, waits until the
