@@ -1,0 +1,303 @@
+Top
+---
+
+``hdrcache`` holds the eight slices and everything between them and the pins:
+a registered stage for every port, the fill and commit crossbars, the
+pipelines that carry the resets, the configuration and the event pulses along
+the strip, and the AXI4-Lite registers with their counters. Every input pin
+goes into a register of its port stage, every output pin comes from one, and
+every slice pin is driven by a top register or read into one.
+
+The top is built from four groups and four register columns. Group ``g``
+holds slices ``2g`` and ``2g+1`` and packet-buffer port ``g``, which sits in
+the south band under them. The columns lie in the south band under the
+channels between the groups, so two neighbouring columns are 300 um apart and
+no group is more than 150 um from its columns. Every single-cycle path of the
+top stays inside a group or runs from one column to the next.
+
+====== ====== ============ =====================================================
+Column x (um)  Between      Contents
+====== ====== ============ =====================================================
+0      40     west end     synchronizers, counters, AXI4-Lite registers
+1      340    groups 0, 1  reset and configuration registers, crossbar lanes
+2      640    groups 1, 2  reset and configuration registers, crossbar lanes
+3      940    groups 2, 3  reset and configuration registers, crossbar lanes
+====== ====== ============ =====================================================
+
+Slice ``i`` takes its reset and configuration from column ``(i+1)/2``
+(column 3 for slice 7), and group ``g`` from column ``g``.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` passes through the two registers of ``u_core_reset`` and then
+through one register per column to column 3. Columns 0 to 2 add padding
+registers so that every column holds the reset three registers after the
+synchronizer. From there, one more register next to each unit drives the
+unit's reset input: the reset pin of each slice, the thread-port stage above
+it (which shares the slice's register), each packet-buffer port stage with its
+crossbar group, each crossbar column and the counters. Every unit registers
+its reset input twice and is cleared by the second of these registers. Each
+ready output of the unit is a register loaded with the inverse of the OR of
+the reset input and both reset registers, together with the unit's own
+conditions. It therefore falls two cycles before the unit is cleared, and it
+rises at the first edge at which the unit loads normally, so the first transfer
+reaches a unit that is out of reset.
+
+Edges are counted from the first rising edge of ``clk`` at which the
+synchronizer samples the new level of ``rst_n`` (edge 0). Because ``rst_n`` is
+asynchronous, edge 0 can fall one cycle later than you expect.
+
+==== ==================================================================
+Edge Event after ``rst_n`` falls
+==== ==================================================================
+1    synchronizer output high
+2, 3 columns 1 and 2 (and the padding registers)
+4    column 3 and every padded tap
+5    unit reset inputs high (slice ``reset`` pins and the top's units)
+6    ready registers loaded low (``thr{i}_req_ready``, ``pbr{j}_ready``);
+     the last transfer is accepted at this edge
+7    first edge that refuses a transfer
+8    every register of the core cleared; ``STATUS`` bit 0 reads 1
+==== ==================================================================
+
+After ``rst_n`` rises, the same chain runs with the same depths. The core
+registers are cleared for the last time at edge 7, load normally from edge 8,
+and the ready registers are loaded high at edge 8. A request or beat that is
+offered from edge 8 on is therefore accepted at edge 9. The counters stay at
+zero until edge 13, so that event pulses left in the event pipelines are not
+counted.
+
+A core reset alone leaves the AXI domain running: the AXI registers keep
+their values, and an AXI read of a counter returns 0 while the core is in
+reset.
+
+AXI reset
+~~~~~~~~~
+
+``axi_rst_n`` passes through ``u_axi_reset`` on ``axi_clk`` and then through
+two more registers inside ``axil_regs``. Edges below are ``axi_clk`` edges,
+counted from the first one at which the synchronizer samples the new level.
+
+==== ==================================================================
+Edge Event after ``axi_rst_n`` falls
+==== ==================================================================
+1    synchronizer output high
+2    ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` loaded low;
+     the last transfer is accepted at this edge
+4    every AXI register cleared (``CTRL`` 0xFF, ``SCRATCH`` 0)
+==== ==================================================================
+
+After the release the AXI registers load normally from edge 4, the ready
+registers are loaded high at edge 4, and the first address or data is
+accepted at edge 5. The core keeps running. The register that passes ``CTRL``
+to the core stops loading while the synchronizer output or either AXI reset
+register is high, so the slices keep the last value that they had. They pick
+up 0xFF once the AXI domain has left reset.
+
+Thread-port stages
+~~~~~~~~~~~~~~~~~~
+
+``thr_port_pipe`` sits in the north band directly above its slice. It holds
+two entries for requests and two for responses. A request that finds the
+stage empty is captured by the first entry at edge 1 and presented to the
+slice from that register. The second entry is used only while the slice holds
+``req_ready`` low. Responses pass the same way, so a READ returns in 7
+cycles without contention: edge 1 in the stage, edges 2 to 6 in the slice and
+edge 7 in the stage's response register.
+
+``thr{i}_req_ready`` is a register. It is loaded high when all of these hold
+for the next edge:
+
+- the stage and its slice are out of reset (see Core reset),
+- the slice is enabled in the stage's copy of ``CTRL`` (see Configuration),
+- the request stage will have a free entry,
+- fewer than 8 responses are owed at the pins.
+
+A response is owed from the edge at which its request is accepted at the pins
+until the edge at which the response is taken there. The slice keeps the same
+limit for its own pipeline. The count at the pins is needed as well, because
+the stage adds four entries between the slice and the pins, so this count is
+what makes ``thr{i}_rsp_ready`` held low stop the port after 8 requests.
+
+Packet-buffer port stages
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pb_port_pipe`` holds the stages of one read port and one write-back port.
+Each stage has two entries with the pin register as its head. ``pbr{j}_ready``
+is a register loaded under the reset rule above and with a free entry for the
+next edge. ``pbw{j}_valid`` and the line come from the head register. When a
+line is taken at the pins, the stage registers an acknowledgement (slice and
+thread of the line) and an event pulse for ``WBACK``.
+
+Fill crossbar
+~~~~~~~~~~~~~
+
+Each read port has a lane that runs east and west from its group and crosses
+every column in a one-entry buffer (``LANE_DEPTH``). In group ``g`` the
+sources are the head of port ``g``'s read stage and the lane buffers of the
+other three ports at the group's two columns. At every edge each source head
+does one of these:
+
+1. If its slice field names a slice of this group, it competes for that
+   slice's input register. The register is loaded when it is empty or the
+   slice takes its beat at this edge (``fill_ready``). Among the heads for the
+   slice, the port after the one served last wins (round-robin over ports).
+2. Otherwise it moves to its lane's buffer at the next column, if that buffer
+   is empty before the edge.
+
+A port's beats to one slice always take the same path, so they arrive in the
+order in which the port accepted them. A beat that waits for its slice holds
+the beats behind it on its lane.
+
+A beat accepted at ``pbr{j}`` at edge ``e`` is in the slice's input register
+after edge ``e + 1 + k``, where ``k`` is the number of columns between port
+``j`` and the slice (0 to 3). Each port feeds the slices of its own group at
+one beat per cycle. A lane carries a beat every second cycle, because its
+buffer is only refilled in the cycle after it is emptied. With every port
+sending to random slices, the bench measured 2.4 beats per cycle for the
+block.
+
+Commit crossbar
+~~~~~~~~~~~~~~~
+
+Each write-back port has a lane that runs toward it from both ends of the
+strip and crosses every column in a one-entry buffer. Each group has one slot
+for each port. The slot for the group's own port is that port's write-back
+stage, and the slot for another port is the lane buffer at the column toward
+it. A slot takes at most one line per edge, from the lane that arrives from
+the far side (from either side for the own port) or from one of the group's
+two slices. Every line carries its address, byte mask, slice and thread, so
+any port can take any line.
+
+Grants are made one edge ahead and held in registers, so ``cmt_ready`` is a
+register and no handshake runs between columns within a cycle. At each edge
+the group arbiter decides for the next edge:
+
+1. A slot is open to the slices if its downstream buffer will have room and
+   either no lane line waits for it or the slot's turn belongs to the slices.
+   The turn alternates between the lane and the slices after every grant of
+   the slot.
+2. The slices are served in two passes. The first serves a slice that holds a
+   line which is not taken at this edge. The second serves a slice whose line
+   is taken at this edge and which may or may not present another. Within a
+   pass, the two slices take turns at going first. A slice takes the first open
+   slot counting from a pointer that advances every cycle, and never more than
+   one slot.
+3. Each remaining slot with room goes to its lane. For the own-port slot with a
+   line on both lanes, west and east alternate.
+
+A grant to a slice that then shows no line leaves its slot unused for that
+cycle. With all eight slices committing and all ports ready, the block writes
+back four lines per cycle whatever the addresses, because each port's own
+slot is filled every cycle. A slice that commits alone gets one line per
+cycle, since its own port's slot is open to it every cycle. The lines of one
+commit may leave through any port, in any order.
+
+A line taken from a slice at edge ``t`` is on the ``pbw{j}`` pins after edge
+``t`` when ``j`` is the slice's own port, and ``k`` edges later when ``k``
+columns lie between the slice and port ``j``.
+
+Acknowledgements
+~~~~~~~~~~~~~~~~
+
+Every line taken at ``pbw{j}`` is acknowledged to its slice on lane ``j`` of
+the slice's ``ack_valid`` and ``ack_thread`` pins. The write-back stage
+registers the acknowledgement at the edge of the transfer. It then runs
+outward along the strip through one register per column and reaches a
+register in front of each slice's acknowledgement pins, which keeps only the
+lanes that name that slice. The acknowledgement of a transfer at edge ``t`` is
+on the slice's pins after edge ``t + 1 + k``, where ``k`` is the number of
+columns between the port and the slice (0 to 3). A commit completes only when
+all its lines have been acknowledged, so the COMMIT response always follows
+the last line's transfer at the pins.
+
+Configuration
+~~~~~~~~~~~~~
+
+``CTRL.slice_enable`` is copied into a ``clk`` register at the west end at
+every edge (see AXI reset for the exception), and runs through the same
+columns and padding as the core reset. Every configuration register is set to
+all ones while the reset register beside it is high, so the slices start
+enabled. Counted from the ``axi_clk`` edge that writes ``CTRL``, the new bit
+reaches:
+
+==== =========================================================
+Edge Register
+==== =========================================================
+1    west-end copy
+5    register next to the slice
+7    ``thr{i}_req_ready`` follows the bit
+8    slice's ``cfg_enable`` pin
+==== =========================================================
+
+The slice's own ``req_ready`` follows at least two cycles after the stage's,
+so the requests that the stage accepted before it closed can still enter the
+slice.
+
+Events and counters
+~~~~~~~~~~~~~~~~~~~
+
+Each event pulse comes from a register at its source and passes through five
+more registers on its way to the west end, and the counter adds it at the
+next edge. An event is therefore counted 6 edges after the edge that registers
+it. ``REQS`` counts requests at the thread-port stage's pins, because a request
+may wait in the stage while the slice holds ``req_ready`` low. The slice's
+``evt_request`` output is not used. ``LINES`` and ``DROPS`` count the slice's
+``evt_line`` and ``evt_drop`` pulses, and ``WBACK`` counts the write-back
+stage's transfers.
+
+AXI4-Lite registers
+~~~~~~~~~~~~~~~~~~~
+
+``axil_regs`` contains the ``clock_gate`` instance that makes ``axi_clk`` from
+``clk`` and ``axi_clken``, with ``test_mode | scan_en`` on its test enable.
+The write address and the write data are held in registers as they arrive, in
+either order, and the write is made at the first AXI edge at which both are
+held. ``s_axi_bvalid`` rises after that edge. ``s_axi_awready`` and
+``s_axi_wready`` stay low from the acceptance of their half until the response
+has been taken. A read address is held in the same way and the read data is
+loaded at the next AXI edge. The port handles one write and one read at a
+time.
+
+The counters are 32-bit registers on ``clk`` at the west end. The read
+multiplexer on the AXI side reads them directly, as a synchronous path from
+``clk`` to ``axi_clk``. A write of 1 to ``CLEAR`` bit 0 holds a request for
+one AXI cycle, and the core side turns it into a clear of exactly one ``clk``
+cycle. ``STATUS`` bit 0 reads the second reset register of the west-end
+counters, which is high while the core registers are cleared.
+
+Scan
+~~~~
+
+Chains 0 to 3 run through the slices from west to east
+(``scan_in[3:0]`` into slice 0, each slice's ``scan_out`` into the next
+slice's ``scan_in``, slice 7 to ``scan_out[3:0]``). Chains 4 to 7 hold the
+top's own registers. The layout flow stitches all of them, and until then
+``scan_out[7:4]`` are tied low.
+
+Register count
+~~~~~~~~~~~~~~
+
+The figures are from a synthesis of each unit alone at the SS corner for the
+core clock, with clock gating, and count standard cells. The AXI registers were
+synthesized without timing.
+
+=================== ========= =============== ===============
+Unit                Instances Registers each  Cells each
+=================== ========= =============== ===============
+``thr_port_pipe``   8         1,154           3,082
+``pb_port_pipe``    4         1,194           3,175
+``fill_xbar``       1         5,406           15,524
+``commit_xbar``     1         4,097           16,171
+``axil_regs``       1         1,052           4,398
+``strip_pipeline``  1         353             489
+``reset_sync``      2         2               6
+=================== ========= =============== ===============
+
+The top comes to about 31,000 registers and 74,000 cells. The port stages
+alone take 14,000 registers, because each one holds two entries of a 266 to
+320-bit interface. Synthesis must keep the padding registers of
+``strip_pipeline``: they have the same function as the column registers and
+would otherwise be merged into them, which would bring back the long path
+that they split.

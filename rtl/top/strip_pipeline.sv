@@ -1,0 +1,144 @@
+// Reset, configuration and event pipelines
+
+module strip_pipeline (
+  input  logic       clk,
+  input  logic       core_reset,
+  input  logic [7:0] slice_enable,
+
+  // Reset leaves
+  output logic [7:0] slice_reset,
+  output logic [3:0] group_reset,
+  output logic [2:0] column_reset,
+  output logic       west_reset,
+
+  // Configuration leaves
+  output logic [7:0] pipe_enable,
+  output logic [7:0] slice_cfg_enable,
+
+  // Events, from their sources to the counters
+  input  logic [7:0] evt_request,
+  input  logic [7:0] evt_line,
+  input  logic [7:0] evt_drop,
+  input  logic [3:0] evt_wback,
+  output logic [7:0] count_request,
+  output logic [7:0] count_line,
+  output logic [7:0] count_drop,
+  output logic [3:0] count_wback
+);
+
+  localparam int EVENT_DEPTH = 5;
+
+  // Column k sits at x = 40 + 300 k um. Each column holds the reset and the configuration
+  // three registers after the synchronizer, so every leaf below is the fourth register.
+  logic [3:0]      chain_reset;
+  logic [3:0][7:0] chain_enable;
+  logic [2:0]      west_pad_reset;
+  logic [2:0][7:0] west_pad_enable;
+  logic [1:0]      column1_pad_reset;
+  logic [1:0][7:0] column1_pad_enable;
+  logic            column2_pad_reset;
+  logic [7:0]      column2_pad_enable;
+  logic [3:0]      tap_reset;
+  logic [3:0][7:0] tap_enable;
+  logic [7:0]      leaf_enable;
+  logic [7:0]      slice_enable_q1;
+  logic [7:0]      slice_enable_q2;
+
+  // Main chain, one register per column
+  assign chain_reset[0] = core_reset;
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < 4; k++) begin
+      chain_reset[k] <= chain_reset[k-1];
+    end
+  end
+
+  assign chain_enable[0] = slice_enable;
+
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < 4; k++) begin
+      if (chain_reset[k]) begin
+        chain_enable[k] <= '1;
+      end
+      else begin
+        chain_enable[k] <= chain_enable[k-1];
+      end
+    end
+  end
+
+  // Pad the western columns to the same depth
+  always_ff @(posedge clk) begin
+    west_pad_reset[0] <= chain_reset[0];
+    west_pad_reset[1] <= west_pad_reset[0];
+    west_pad_reset[2] <= west_pad_reset[1];
+    column1_pad_reset[0] <= chain_reset[1];
+    column1_pad_reset[1] <= column1_pad_reset[0];
+    column2_pad_reset <= chain_reset[2];
+  end
+
+  always_ff @(posedge clk) begin
+    west_pad_enable[0] <= west_pad_reset[0] ? '1 : chain_enable[0];
+    west_pad_enable[1] <= west_pad_reset[1] ? '1 : west_pad_enable[0];
+    west_pad_enable[2] <= west_pad_reset[2] ? '1 : west_pad_enable[1];
+    column1_pad_enable[0] <= column1_pad_reset[0] ? '1 : chain_enable[1];
+    column1_pad_enable[1] <= column1_pad_reset[1] ? '1 : column1_pad_enable[0];
+    column2_pad_enable <= column2_pad_reset ? '1 : chain_enable[2];
+  end
+
+  assign tap_reset = {chain_reset[3], column2_pad_reset, column1_pad_reset[1], west_pad_reset[2]};
+  assign tap_enable = {chain_enable[3], column2_pad_enable, column1_pad_enable[1], west_pad_enable[2]};
+
+  // Leaf registers: slice i takes column (i+1)/2, group g column g, lane column c column c+1
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      slice_reset[i] <= tap_reset[(i + 1) / 2 > 3 ? 3 : (i + 1) / 2];
+    end
+    for (int g = 0; g < 4; g++) begin
+      group_reset[g] <= tap_reset[g];
+    end
+    for (int c = 0; c < 3; c++) begin
+      column_reset[c] <= tap_reset[c+1];
+    end
+    west_reset <= tap_reset[0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (tap_reset[(i + 1) / 2 > 3 ? 3 : (i + 1) / 2]) begin
+        leaf_enable[i] <= 1'b1;
+      end
+      else begin
+        leaf_enable[i] <= tap_enable[(i + 1) / 2 > 3 ? 3 : (i + 1) / 2][i];
+      end
+    end
+  end
+
+  assign pipe_enable = leaf_enable;
+
+  // Delay the slice's copy so that its thread port stage closes first
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (slice_reset[i]) begin
+        slice_enable_q1[i] <= 1'b1;
+        slice_enable_q2[i] <= 1'b1;
+        slice_cfg_enable[i] <= 1'b1;
+      end
+      else begin
+        slice_enable_q1[i] <= leaf_enable[i];
+        slice_enable_q2[i] <= slice_enable_q1[i];
+        slice_cfg_enable[i] <= slice_enable_q2[i];
+      end
+    end
+  end
+
+  // Event pipelines
+  delay_line #(
+    .WIDTH (28),
+    .DEPTH (EVENT_DEPTH)
+  ) u_events (
+    .clk (clk),
+    .in  ({evt_wback, evt_drop, evt_line, evt_request}),
+    .out ({count_wback, count_drop, count_line, count_request})
+  );
+
+endmodule
