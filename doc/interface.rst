@@ -154,8 +154,10 @@ Fill
 
 The packet buffer fills a window through any read port. A fill is a
 descriptor beat followed by the window's lines, all for one slice and thread
-and all on one read port, in order. Beats of different fills may interleave on
-a port and across ports.
+and all on one read port, in order. Every fill of a given thread must use the
+same read port as that thread's previous fill, so that a fill's beats never
+overtake the end of an earlier fill of the thread. Beats of fills of different
+threads may interleave on a port and across ports.
 
 The descriptor (kind 2) carries:
 
