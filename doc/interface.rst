@@ -316,16 +316,19 @@ stops the request port after at most 8 more requests and loses nothing.
 Request ready
 ~~~~~~~~~~~~~
 
-``thr{i}_req_ready`` is high in every cycle except these:
+``thr{i}_req_ready`` can be low only in these cases:
 
 1. The slice's logic is in reset, or enters or leaves reset (see Resets).
 2. The slice is disabled in CTRL.
-3. A multi-line request holds the request slot: an edit of ``k`` lines keeps
-   ready low for ``k - 1`` cycles after it is accepted (see Line walks).
+3. A multi-line request holds the slice's request slot. An edit of ``k``
+   lines keeps the slot for ``k`` cycles (see Line walks). The two-entry
+   queues of the port stage and the slice absorb part of this, so ready at
+   the pins falls only when requests keep arriving behind the walk.
 4. The response path is full (see above).
-5. Bank scheduling makes the next request wait, in the cases that the plan
-   lists under Bank scheduling. None of them arises while consecutive requests
-   read different banks, a COMMIT's line reads aside.
+5. Bank scheduling makes the slice's next request wait, in the cases that the
+   plan lists under Slice. None of them arises while consecutive requests read
+   different banks, apart from a COMMIT's line reads and a fill line that has
+   waited 8 cycles for its bank.
 
 Line walks
 ~~~~~~~~~~
@@ -392,9 +395,11 @@ While a domain is in reset, every ready and valid output of that domain is
 low. Every ready output of a domain goes low at least one cycle before the
 first register behind it is cleared, and rises only after the last of them
 has left reset, so that no transfer is accepted at the edge at which the
-accepting register is cleared. A transfer offered at any time from one cycle
-before reset reaches the port is therefore not accepted. The first request
-offered after the ready output rises is accepted normally.
+accepting register is cleared. The plan gives, for each domain, the edge
+after the synchronizer samples the reset at which the last transfer is
+accepted, the first edge that refuses one, and the first edge that accepts
+one again after the release. The first request offered after the ready
+output rises is accepted normally.
 
 Clocks
 ------
