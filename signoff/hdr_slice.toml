@@ -17,3 +17,35 @@ sdc = ["constraints/hdr_slice.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/hdr_slice.shift.sdc"]
+
+# Port budgets: every slice port is registered on both sides, so each side gets a register's
+# clock-to-output and a short wire. The values are set again from the top's placement.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+
+# Slice 0 takes scan_in straight from the top's pins.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# Scan flops are swapped in and chained by location during layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and chains them from scan_in to scan_out"

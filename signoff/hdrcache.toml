@@ -23,3 +23,36 @@ sdc = ["constraints/hdrcache.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/hdrcache.shift.sdc"]
+
+# The AXI clock phase is a west-end input on clk, held to the thread ports' budget.
+[[timing.port]]
+name = ["axi_clken"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+# Scan chain ends, which carry no functional data, keep a west-end budget in functional mode.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# Scan flops are swapped in and chained by location during layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and chains them from scan_in to scan_out"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and meets a two-stage synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the synchronizers, and the tester drives both resets with the shift clock"

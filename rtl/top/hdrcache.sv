@@ -661,9 +661,7 @@ module hdrcache #(
   // Slices, west to east. Their scan ports are chained in this order.
   assign scan_chain[0] = scan_in[3:0];
 
-  hdr_slice #(
-    .LINE_BYTES (LINE_BYTES)
-  ) u_slice0 (
+  hdr_slice u_slice0 (
     .clk         (clk),
     .reset       (slice_reset[0]),
     .cfg_enable  (slice_cfg_enable[0]),
@@ -703,9 +701,7 @@ module hdrcache #(
     .scan_out    (scan_chain[1])
   );
 
-  hdr_slice #(
-    .LINE_BYTES (LINE_BYTES)
-  ) u_slice1 (
+  hdr_slice u_slice1 (
     .clk         (clk),
     .reset       (slice_reset[1]),
     .cfg_enable  (slice_cfg_enable[1]),
@@ -745,9 +741,7 @@ module hdrcache #(
     .scan_out    (scan_chain[2])
   );
 
-  hdr_slice #(
-    .LINE_BYTES (LINE_BYTES)
-  ) u_slice2 (
+  hdr_slice u_slice2 (
     .clk         (clk),
     .reset       (slice_reset[2]),
     .cfg_enable  (slice_cfg_enable[2]),
@@ -787,9 +781,7 @@ module hdrcache #(
     .scan_out    (scan_chain[3])
   );
 
-  hdr_slice #(
-    .LINE_BYTES (LINE_BYTES)
-  ) u_slice3 (
+  hdr_slice u_slice3 (
     .clk         (clk),
     .reset       (slice_reset[3]),
     .cfg_enable  (slice_cfg_enable[3]),
@@ -829,9 +821,7 @@ module hdrcache #(
     .scan_out    (scan_chain[4])
   );
 
-  hdr_slice #(
-    .LINE_BYTES (LINE_BYTES)
-  ) u_slice4 (
+  hdr_slice u_slice4 (
     .clk         (clk),
     .reset       (slice_reset[4]),
     .cfg_enable  (slice_cfg_enable[4]),
@@ -871,9 +861,7 @@ module hdrcache #(
     .scan_out    (scan_chain[5])
   );
 
-  hdr_slice #(
-    .LINE_BYTES (LINE_BYTES)
-  ) u_slice5 (
+  hdr_slice u_slice5 (
     .clk         (clk),
     .reset       (slice_reset[5]),
     .cfg_enable  (slice_cfg_enable[5]),
@@ -913,9 +901,7 @@ module hdrcache #(
     .scan_out    (scan_chain[6])
   );
 
-  hdr_slice #(
-    .LINE_BYTES (LINE_BYTES)
-  ) u_slice6 (
+  hdr_slice u_slice6 (
     .clk         (clk),
     .reset       (slice_reset[6]),
     .cfg_enable  (slice_cfg_enable[6]),
@@ -955,9 +941,7 @@ module hdrcache #(
     .scan_out    (scan_chain[7])
   );
 
-  hdr_slice #(
-    .LINE_BYTES (LINE_BYTES)
-  ) u_slice7 (
+  hdr_slice u_slice7 (
     .clk         (clk),
     .reset       (slice_reset[7]),
     .cfg_enable  (slice_cfg_enable[7]),

@@ -1,0 +1,163 @@
+# Phecda-HdrCache build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/flow.mk
+
+BUILD := build
+SIGNOFF := signoff run -j $(THREADS)
+
+# Sources, as the design descriptions list them; the SRAM model is for simulation only
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)["files"]))' $(1) 2>/dev/null)
+DESIGN_RTL := $(call json_files,design.json)
+BENCH_FILES := $(call json_files,design.json,["bench"])
+TOP_RTL := $(filter-out rtl/macro/%,$(DESIGN_RTL))
+SLICE_RTL := $(filter-out rtl/macro/%,$(call json_files,designs/hdr_slice.json))
+
+# The top is built with the slice as a black box, so of the slice it reads only the ports
+TOP_SYNTH_RTL := $(filter-out $(filter-out rtl/slice/hdr_slice.sv,$(filter rtl/slice/%,$(TOP_RTL))),$(TOP_RTL))
+
+# need(list, what): stop a recipe whose sources are missing
+need = @test -n "$(strip $(1))" || { echo "$(2) lists no sources"; exit 1; }
+
+# stamp(file, inputs, settings): rewrite the file only when the contents of the inputs or the settings change,
+# so that a stage is redone for a change of content and not of date
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+endef
+
+FORCE:
+
+.PHONY: all lint sim model synth synth-slice synth-top eq eq-slice eq-top \
+	signoff-early signoff-early-slice signoff-early-top signoff signoff-slice signoff-top \
+	ci ci-checks clean
+
+all: synth eq
+
+# Lint
+lint:
+	$(call need,$(TOP_RTL),design.json)
+	$(call lint_run,hdrcache,$(filter rtl/macro/%,$(DESIGN_RTL)),$(TOP_RTL))
+
+# Testbench in the simulator, every run that design.json lists
+sim: $(BUILD)/sim/pass
+
+$(BUILD)/sim/inputs.sha: FORCE
+	$(call need,$(BENCH_FILES),the bench in design.json)
+	$(call stamp,$@,design.json $(DESIGN_RTL) $(BENCH_FILES) $(SIM_SCRIPT),$(SIM_VERSION))
+
+$(BUILD)/sim/pass: $(BUILD)/sim/inputs.sha
+	@rm -f $@
+	@$(call sim_run,$(BUILD)/sim)
+	@touch $@
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+# Synthesis
+SLICE_SYNTH := $(BUILD)/hdr_slice/synth
+TOP_SYNTH := $(BUILD)/hdrcache/synth
+
+# The top takes the slice as a black box. Name a timing view of the placed slice here to time the top's paths
+# into it; without one, synthesis guesses the slice's pin times.
+TOP_SLICE_VIEW ?=
+
+synth: synth-slice synth-top
+synth-slice: $(SLICE_SYNTH)/synth.v
+synth-top: $(TOP_SYNTH)/synth.v
+
+$(SLICE_SYNTH)/inputs.sha: FORCE
+	$(call need,$(SLICE_RTL),designs/hdr_slice.json)
+	$(call stamp,$@,$(SLICE_RTL) constraints/hdr_slice.func.sdc constraints/common.sdc /opt/signoff/sdc.tcl \
+		$(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_STAMP))
+
+$(SLICE_SYNTH)/synth.v: $(SLICE_SYNTH)/inputs.sha
+	@echo "synthesis: hdr_slice"
+	@rm -f $@
+	@$(call synth_run,hdr_slice,constraints/hdr_slice.func.sdc,$(SLICE_RTL),$(SLICE_SYNTH),)
+	@cat $(SLICE_SYNTH)/summary.txt
+
+$(TOP_SYNTH)/inputs.sha: FORCE
+	$(call need,$(TOP_RTL),design.json)
+	$(call stamp,$@,$(TOP_SYNTH_RTL) $(TOP_SLICE_VIEW) constraints/hdrcache.func.sdc constraints/common.sdc /opt/signoff/sdc.tcl \
+		$(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_STAMP))
+
+$(TOP_SYNTH)/synth.v: $(TOP_SYNTH)/inputs.sha
+	@echo "synthesis: hdrcache"
+	@rm -f $@
+	@$(call synth_run,hdrcache,constraints/hdrcache.func.sdc,$(TOP_SYNTH_RTL),$(TOP_SYNTH),$(TOP_SLICE_VIEW))
+	@cat $(TOP_SYNTH)/summary.txt
+
+# Equivalence of each level's last netlist with its RTL; the layout names its newer netlists in LAST_NETLIST_<level>
+LAST_NETLIST_hdr_slice ?= $(SLICE_SYNTH)/synth.v
+LAST_NETLIST_hdrcache ?= $(TOP_SYNTH)/synth.v
+
+eq: eq-slice eq-top
+eq-slice: $(BUILD)/hdr_slice/eq/pass
+eq-top: $(BUILD)/hdrcache/eq/pass
+
+$(BUILD)/hdr_slice/eq/inputs.sha: $(LAST_NETLIST_hdr_slice) FORCE
+	$(call stamp,$@,$(LAST_NETLIST_hdr_slice) $(SLICE_RTL) $(EQUIV_SCRIPT) tools/tools.mk,$(EQUIV_VERSION) $(SYNTH_VERSION))
+
+$(BUILD)/hdr_slice/eq/pass: $(BUILD)/hdr_slice/eq/inputs.sha
+	@rm -f $@
+	@$(call equiv_run,hdr_slice,$(LAST_NETLIST_hdr_slice),$(SLICE_SYNTH),$(BUILD)/hdr_slice/eq/work,$(SLICE_RTL))
+	@touch $@
+
+$(BUILD)/hdrcache/eq/inputs.sha: $(LAST_NETLIST_hdrcache) FORCE
+	$(call stamp,$@,$(LAST_NETLIST_hdrcache) $(TOP_SYNTH_RTL) $(EQUIV_SCRIPT) tools/tools.mk,$(EQUIV_VERSION) $(SYNTH_VERSION))
+
+$(BUILD)/hdrcache/eq/pass: $(BUILD)/hdrcache/eq/inputs.sha
+	@rm -f $@
+	@$(call equiv_run,hdrcache,$(LAST_NETLIST_hdrcache),$(TOP_SYNTH),$(BUILD)/hdrcache/eq/work,$(TOP_SYNTH_RTL))
+	@touch $@
+
+# Constraints and taps before routing, on the placed DEF where the layout names one, else on the netlist
+EARLY_INPUT_hdr_slice ?= $(SLICE_SYNTH)/synth.v
+EARLY_INPUT_hdrcache ?= $(TOP_SYNTH)/synth.v
+
+signoff-early: signoff-early-slice signoff-early-top
+
+signoff-early-slice: $(EARLY_INPUT_hdr_slice)
+	$(SIGNOFF) signoff/hdr_slice.toml --early $< --out $(BUILD)/signoff/hdr_slice.early
+
+signoff-early-top: $(EARLY_INPUT_hdrcache)
+	$(SIGNOFF) signoff/hdrcache.toml --early $< --out $(BUILD)/signoff/hdrcache.early
+
+# Whole sign-off, the slice before the top
+LAYOUT_GOAL ?= layout-place
+
+signoff: signoff-slice signoff-top
+
+signoff-slice:
+	$(MAKE) $(LAYOUT_GOAL)
+	$(SIGNOFF) signoff/hdr_slice.toml --out $(BUILD)/signoff/hdr_slice
+
+signoff-top: signoff-slice
+	$(SIGNOFF) signoff/hdrcache.toml --out $(BUILD)/signoff/hdrcache
+
+# Continuous integration: every step runs, and any failure fails the whole
+CHECK_GOAL ?= layout-check
+CI_STEPS := ci-checks synth $(LAYOUT_GOAL) signoff-early eq $(CHECK_GOAL)
+
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: passed"
+
+ci-checks:
+	$(SIGNOFF) signoff/hdr_slice.toml --only lock,design,bench --out $(BUILD)/signoff/hdr_slice.ci
+	$(SIGNOFF) signoff/hdrcache.toml --only lock,design,bench --out $(BUILD)/signoff/hdrcache.ci
+
+clean:
+	rm -rf $(BUILD)/*
