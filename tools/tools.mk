@@ -43,6 +43,7 @@ SIM := poppy
 SIM_VERSION := $(shell $(SIM) --version 2>&1)
 SIM_SCRIPT := tools/sim.sh
 sim_run = SIM_WORK=$(1) SIM_THREADS=$(SIM_THREADS) bash $(SIM_SCRIPT)
+SIM_FILES_COMMAND := $(SIM) sim --threads $(SIM_THREADS) -nospecify --seed 1 -f {files} --top {top}
 
 # Equivalence check
 EQUIV := eqcheck
