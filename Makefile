@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 BUILD := build
 SIGNOFF := signoff run -j $(THREADS)
