@@ -14,7 +14,7 @@ model = ["rtl/macro/fakeram7_64x256.sv"]
 name = "hdr_slice"
 lef = "build/hdr_slice/views/hdr_slice.lef"
 gds = "build/hdr_slice/final.gds"
-lib = { slow = "build/hdr_slice/views/hdr_slice_slow.lib", fast = "build/hdr_slice/views/hdr_slice_fast.lib" }
+lib = { slow = "build/hdr_slice/views/hdr_slice_slow.lib", typical = "build/hdr_slice/views/hdr_slice_typical.lib", fast = "build/hdr_slice/views/hdr_slice_fast.lib" }
 
 [[mode]]
 name = "func"
