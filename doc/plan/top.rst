@@ -98,37 +98,81 @@ up 0xFF once the AXI domain has left reset.
 Thread-port stages
 ~~~~~~~~~~~~~~~~~~
 
-``thr_port_pipe`` sits in the north band directly above its slice. It holds
-two entries for requests and two for responses. A request that finds the
-stage empty is captured by the first entry at edge 1 and presented to the
-slice from that register. The second entry is used only while the slice holds
-``req_ready`` low. Responses pass the same way, so a READ returns in 7
-cycles without contention: edge 1 in the stage, edges 2 to 6 in the slice and
-edge 7 in the stage's response register.
+``thr_port_pipe`` sits in the north band directly above its slice. Every
+request pin goes into the input register, which loads at every edge at which
+``thr{i}_req_ready`` is high, so its load enable comes from a register and the
+pins drive nothing but register inputs. The slice reads the input register,
+or the skid register when that holds a request. A request that the slice has
+not taken when the input register loads again moves into the skid register,
+and the slice takes it first. A request that finds the stage empty is
+therefore presented to the slice from the input register after edge 1, and a
+READ returns in 7 cycles without contention: edge 1 in the stage, edges 2 to
+6 in the slice and edge 7 in the stage's response register.
 
-``thr{i}_req_ready`` is a register. It is loaded high when all of these hold
-for the next edge:
+``thr{i}_req_ready`` is a register that is loaded only from registers. It is
+loaded high when all of these hold for the next edge:
 
 - the stage and its slice are out of reset (see Core reset),
 - the slice is enabled in the stage's copy of ``CTRL`` (see Configuration),
-- the request stage will have a free entry,
+- the skid register will be free even if a request arrives at this edge,
 - fewer than 8 responses are owed at the pins.
 
+Because the stage can't see whether a request arrives at this edge, it
+assumes one whenever ready is high. With the slice taking a request in every
+cycle, one entry is in use and ready stays high, so the port accepts a
+request per cycle. After an edge at which the slice refused a request, which
+the skid register then holds, ready is low for at least one cycle.
+
 A response is owed from the edge at which its request is accepted at the pins
-until the edge at which the response is taken there. The slice keeps the same
-limit for its own pipeline. The count at the pins is needed as well, because
-the stage adds four entries between the slice and the pins, so this count is
-what makes ``thr{i}_rsp_ready`` held low stop the port after 8 requests.
+until the edge at which the response is taken there. The count assumes a
+request at this edge whenever ready is high, and it counts a response as gone
+at this edge when ``thr{i}_rsp_valid`` and ``thr{i}_rsp_ready`` are both high.
+At full rate 7 responses are owed and the assumed request makes 8, so the
+count must see the response that leaves at this edge, or ready would fall in
+every other cycle. The slice keeps the same limit for its own pipeline. The
+count at the pins is needed as well, because the stage adds four entries
+between the slice and the pins, so this count is what makes
+``thr{i}_rsp_ready`` held low stop the port after 8 requests.
+
+The response register drives the pins, with a hold register behind it. A
+response from the slice goes straight into the response register when that
+register is empty or taken at this edge, and otherwise into the hold
+register, which refills the response register first. The slice's
+``rsp_ready`` is loaded high when the hold register will be free.
+
+An output register must change at the edge at which the far side takes its
+value, so ``thr{i}_rsp_ready`` can't go into a register alone. It reaches only
+these register inputs, each through one or two gates: the load enables of the
+response register (one enable for every 32 bits, each from its own copy of
+the valid register), the next state of ``thr{i}_rsp_valid``, of the hold
+register's valid bit, of the slice's ``rsp_ready`` and of the owed count, and
+``thr{i}_req_ready``. The hold register and every select of a 266-bit
+multiplexer load from registers only.
 
 Packet-buffer port stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``pb_port_pipe`` holds the stages of one read port and one write-back port.
-Each stage has two entries with the pin register as its head. ``pbr{j}_ready``
-is a register loaded under the reset rule above and with a free entry for the
-next edge. ``pbw{j}_valid`` and the line come from the head register. When a
-line is taken at the pins, the stage registers an acknowledgement (slice and
-thread of the line) and an event pulse for ``WBACK``.
+The read stage works like the request side of the thread-port stage. The pins
+go into an input register that loads whenever ``pbr{j}_ready`` is high, with a
+skid register in front of it for the crossbar, and ``pbr{j}_ready`` is loaded
+from registers only, high when the skid register will be free even if a beat
+arrives at this edge.
+
+The write-back stage holds three lines: the pin register and a ring of two
+lines behind it. Every line that the crossbar pushes is written into the ring,
+and the pin register loads the oldest line that it has not yet shown, from
+the ring or straight from the crossbar. ``pbw{j}_ready`` reaches only the
+load enables of the pin register (one for every 32 bits), its valid bit and
+the ring's read pointer. The room that the stage reports to the crossbar's
+arbiter counts the lines held and the line pushed at this edge, and assumes
+that none leaves, so the arbiter never sees the pin. With a line pushed and
+one taken in every cycle, two lines are counted and room stays high, so the
+port writes back one line per cycle.
+
+``pbw{j}_valid`` and the line come from the pin register. When a line is
+taken at the pins, the stage registers an acknowledgement (slice and thread
+of the line) and an event pulse for ``WBACK``.
 
 Fill crossbar
 ~~~~~~~~~~~~~
@@ -171,8 +215,11 @@ two slices. Every line carries its address, byte mask, slice and thread, so
 any port can take any line.
 
 Grants are made one edge ahead and held in registers, so ``cmt_ready`` is a
-register and no handshake runs between columns within a cycle. At each edge
-the group arbiter decides for the next edge:
+register and no handshake runs between columns within a cycle. The line
+multiplexer of each slot takes its selects from copies of the grant
+registers, one copy for every 64 bits of the 320-bit line, so that no grant
+register drives the whole line. At each edge the group arbiter decides for
+the next edge:
 
 1. A slot is open to the slices if its downstream buffer will have room and
    either no lane line waits for it or the slot's turn belongs to the slices.
@@ -219,8 +266,11 @@ Configuration
 every edge (see AXI reset for the exception), and runs through the same
 columns and padding as the core reset. Every configuration register is set to
 all ones while the reset register beside it is high, so the slices start
-enabled. Counted from the ``axi_clk`` edge that writes ``CTRL``, the new bit
-reaches:
+enabled. The bit closes only the thread-port stage at the pins. Each slice's
+``cfg_enable`` pin is tied high, so a disabled slice takes every request that
+its stage has already accepted, even when a line walk or the response credits
+stall it at the moment the stage closes. Counted from the ``axi_clk`` edge
+that writes ``CTRL``, the new bit reaches:
 
 ==== =========================================================
 Edge Register
@@ -228,12 +278,7 @@ Edge Register
 1    west-end copy
 5    register next to the slice
 7    ``thr{i}_req_ready`` follows the bit
-8    slice's ``cfg_enable`` pin
 ==== =========================================================
-
-The slice's own ``req_ready`` follows at least two cycles after the stage's,
-so the requests that the stage accepted before it closed can still enter the
-slice.
 
 Events and counters
 ~~~~~~~~~~~~~~~~~~~
@@ -260,6 +305,14 @@ has been taken. A read address is held in the same way and the read data is
 loaded at the next AXI edge. The port handles one write and one read at a
 time.
 
+The address and data pins go into their registers at every AXI edge at which
+the matching ready is high. Each ready register is loaded from registers
+only, so it can't know whether a transfer happens at the edge that loads it.
+It is therefore loaded low after every edge at which it was high, and an idle
+port shows each ready high in every second AXI cycle. A ready also stays low
+for one AXI cycle after its response has been taken. ``s_axi_bready`` and
+``s_axi_rready`` reach only the valid register of their own response.
+
 The counters are 32-bit registers on ``clk`` at the west end. The read
 multiplexer on the AXI side reads them directly, as a synchronous path from
 ``clk`` to ``axi_clk``. A write of 1 to ``CLEAR`` bit 0 holds a request for
@@ -280,24 +333,25 @@ Register count
 ~~~~~~~~~~~~~~
 
 The figures are from a synthesis of each unit alone at the SS corner for the
-core clock, with clock gating, and count standard cells. The AXI registers were
-synthesized without timing.
+core clock, with clock gating and the top's constraints, and count standard
+cells.
 
 =================== ========= =============== ===============
 Unit                Instances Registers each  Cells each
 =================== ========= =============== ===============
-``thr_port_pipe``   8         1,154           3,082
-``pb_port_pipe``    4         1,194           3,175
-``fill_xbar``       1         5,406           15,524
-``commit_xbar``     1         4,097           16,171
-``axil_regs``       1         1,052           4,398
-``strip_pipeline``  1         353             489
+``thr_port_pipe``   8         1,182           3,552
+``pb_port_pipe``    4         1,556           4,430
+``fill_xbar``       1         5,406           18,133
+``commit_xbar``     1         4,482           18,918
+``axil_regs``       1         1,052           4,247
+``strip_pipeline``  1         197             402
 ``reset_sync``      2         2               6
 =================== ========= =============== ===============
 
-The top comes to about 31,000 registers and 74,000 cells. The port stages
-alone take 14,000 registers, because each one holds two entries of a 266 to
-320-bit interface. Synthesis must keep the padding registers of
+The units add up to 26,821 registers and about 88,000 cells, and a synthesis
+of the whole top gives the same registers in 86,752 cells. The port stages
+alone take 15,700 registers, because each one holds two or three entries of a
+266 to 320-bit interface. Synthesis must keep the padding registers of
 ``strip_pipeline``: they have the same function as the column registers and
 would otherwise be merged into them, which would bring back the long path
 that they split.

@@ -55,6 +55,7 @@ module axil_regs (
   logic             write_address_held_next;
   logic             write_data_held_next;
   logic             write_response_next;
+  logic             write_busy;
   logic             write_now;
   logic [11:2]      write_address;
   logic [31:0]      write_data;
@@ -62,6 +63,7 @@ module axil_regs (
   logic             read_address_held;
   logic             read_address_held_next;
   logic             read_response_next;
+  logic             read_busy;
   logic             read_now;
   logic [11:2]      read_address;
   logic [31:0]      read_word;
@@ -97,11 +99,15 @@ module axil_regs (
 
   assign axi_any = axi_reset | axi_q1 | axi_q2;
 
-  // Write channel: hold the address and the data, then write once both are held
+  // Write channel: hold the address and the data, then write once both are held. The pins are
+  // captured at every edge at which their ready is high. A ready register is loaded from registers
+  // only, so it falls after every edge at which it was high and rises again one cycle later if
+  // nothing arrived.
   assign write_now = write_address_held & write_data_held;
   assign write_address_held_next = (write_address_held & !write_now) | (s_axi_awvalid & s_axi_awready);
   assign write_data_held_next = (write_data_held & !write_now) | (s_axi_wvalid & s_axi_wready);
   assign write_response_next = (s_axi_bvalid & !s_axi_bready) | write_now;
+  assign write_busy = s_axi_bvalid | write_now;
 
   always_ff @(posedge axi_clk) begin
     if (axi_q2) begin
@@ -117,15 +123,15 @@ module axil_regs (
   end
 
   always_ff @(posedge axi_clk) begin
-    s_axi_awready <= !axi_any && !write_address_held_next && !write_response_next;
-    s_axi_wready <= !axi_any && !write_data_held_next && !write_response_next;
+    s_axi_awready <= !axi_any && !s_axi_awready && !(write_address_held & !write_now) && !write_busy;
+    s_axi_wready <= !axi_any && !s_axi_wready && !(write_data_held & !write_now) && !write_busy;
   end
 
   always_ff @(posedge axi_clk) begin
-    if (s_axi_awvalid && s_axi_awready) begin
+    if (s_axi_awready) begin
       write_address <= s_axi_awaddr[11:2];
     end
-    if (s_axi_wvalid && s_axi_wready) begin
+    if (s_axi_wready) begin
       write_data <= s_axi_wdata;
       write_strobe <= s_axi_wstrb;
     end
@@ -135,6 +141,7 @@ module axil_regs (
   assign read_now = read_address_held & !s_axi_rvalid;
   assign read_address_held_next = (read_address_held & !read_now) | (s_axi_arvalid & s_axi_arready);
   assign read_response_next = (s_axi_rvalid & !s_axi_rready) | read_now;
+  assign read_busy = s_axi_rvalid | read_now;
 
   always_ff @(posedge axi_clk) begin
     if (axi_q2) begin
@@ -148,11 +155,11 @@ module axil_regs (
   end
 
   always_ff @(posedge axi_clk) begin
-    s_axi_arready <= !axi_any && !read_address_held_next && !read_response_next;
+    s_axi_arready <= !axi_any && !s_axi_arready && !(read_address_held & !read_now) && !read_busy;
   end
 
   always_ff @(posedge axi_clk) begin
-    if (s_axi_arvalid && s_axi_arready) begin
+    if (s_axi_arready) begin
       read_address <= s_axi_araddr[11:2];
     end
   end

@@ -33,6 +33,11 @@ module commit_group #(
 
   localparam int COMMIT_BITS = 9 * LINE_BYTES + 32;
 
+  // The line multiplexer takes its selects from a copy of the grants for every 64 bits, so that
+  // no grant register drives the whole line.
+  localparam int GROUP_BITS = 64;
+  localparam int COPIES = (COMMIT_BITS + GROUP_BITS - 1) / GROUP_BITS;
+
   logic                        reset_q1;
   logic                        reset_q2;
   logic [1:0][COMMIT_BITS-1:0] slice_line;
@@ -44,6 +49,7 @@ module commit_group #(
   logic [3:0]                  taken;
   logic [3:0][3:0]             select_next;
   logic [3:0][3:0]             select_q;
+  logic [COPIES-1:0][3:0][3:0] select_copy;
   logic [3:0]                  turn_q;
   logic [3:0]                  up_pick_q;
   logic                        first_q;
@@ -115,6 +121,7 @@ module commit_group #(
   always_ff @(posedge clk) begin
     if (reset_q2) begin
       select_q <= '0;
+      select_copy <= '0;
       cmt_ready <= 2'b00;
       turn_q <= 4'b0000;
       up_pick_q <= 4'b0000;
@@ -123,6 +130,7 @@ module commit_group #(
     end
     else begin
       select_q <= select_next;
+      select_copy <= {COPIES{select_next}};
       pointer_q <= pointer_q + 2'd1;
       if (assigned != 2'b00) begin
         first_q <= !first_q;
@@ -147,16 +155,11 @@ module commit_group #(
     for (int s = 0; s < 4; s++) begin
       up_pop[s] = select_q[s][1:0];
       push[s] = select_q[s][0] | select_q[s][1] | (select_q[s][2] & cmt_valid[0]) | (select_q[s][3] & cmt_valid[1]);
-      push_line[s] = '0;
-      for (int u = 0; u < 2; u++) begin
-        if (select_q[s][u]) begin
-          push_line[s] = push_line[s] | up_line[s][u];
-        end
-      end
-      for (int k = 0; k < 2; k++) begin
-        if (select_q[s][2+k]) begin
-          push_line[s] = push_line[s] | slice_line[k];
-        end
+      for (int b = 0; b < COMMIT_BITS; b++) begin
+        push_line[s][b] = (select_copy[b / GROUP_BITS][s][0] & up_line[s][0][b])
+                        | (select_copy[b / GROUP_BITS][s][1] & up_line[s][1][b])
+                        | (select_copy[b / GROUP_BITS][s][2] & slice_line[0][b])
+                        | (select_copy[b / GROUP_BITS][s][3] & slice_line[1][b]);
       end
     end
   end

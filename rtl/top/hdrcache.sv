@@ -249,7 +249,6 @@ module hdrcache #(
   logic       west_reset;
   logic [7:0] slice_enable;
   logic [7:0] pipe_enable;
-  logic [7:0] slice_cfg_enable;
 
   // Events
   logic [7:0] evt_request;
@@ -331,7 +330,6 @@ module hdrcache #(
     .column_reset     (column_reset),
     .west_reset       (west_reset),
     .pipe_enable      (pipe_enable),
-    .slice_cfg_enable (slice_cfg_enable),
     .evt_request      (evt_request),
     .evt_line         (evt_line),
     .evt_drop         (evt_drop),
@@ -658,13 +656,15 @@ module hdrcache #(
     .evt_request      (evt_request[7])
   );
 
-  // Slices, west to east. Their scan ports are chained in this order.
+  // Slices, west to east. Their scan ports are chained in this order. CTRL.slice_enable closes only
+  // the thread-port stage, and each slice is held enabled so that it takes every request that the
+  // stage has already accepted.
   assign scan_chain[0] = scan_in[3:0];
 
   hdr_slice u_slice0 (
     .clk         (clk),
     .reset       (slice_reset[0]),
-    .cfg_enable  (slice_cfg_enable[0]),
+    .cfg_enable  (1'b1),
     .req_valid   (slice_req_valid[0]),
     .req_ready   (slice_req_ready[0]),
     .req_op      (slice_req_op[0]),
@@ -704,7 +704,7 @@ module hdrcache #(
   hdr_slice u_slice1 (
     .clk         (clk),
     .reset       (slice_reset[1]),
-    .cfg_enable  (slice_cfg_enable[1]),
+    .cfg_enable  (1'b1),
     .req_valid   (slice_req_valid[1]),
     .req_ready   (slice_req_ready[1]),
     .req_op      (slice_req_op[1]),
@@ -744,7 +744,7 @@ module hdrcache #(
   hdr_slice u_slice2 (
     .clk         (clk),
     .reset       (slice_reset[2]),
-    .cfg_enable  (slice_cfg_enable[2]),
+    .cfg_enable  (1'b1),
     .req_valid   (slice_req_valid[2]),
     .req_ready   (slice_req_ready[2]),
     .req_op      (slice_req_op[2]),
@@ -784,7 +784,7 @@ module hdrcache #(
   hdr_slice u_slice3 (
     .clk         (clk),
     .reset       (slice_reset[3]),
-    .cfg_enable  (slice_cfg_enable[3]),
+    .cfg_enable  (1'b1),
     .req_valid   (slice_req_valid[3]),
     .req_ready   (slice_req_ready[3]),
     .req_op      (slice_req_op[3]),
@@ -824,7 +824,7 @@ module hdrcache #(
   hdr_slice u_slice4 (
     .clk         (clk),
     .reset       (slice_reset[4]),
-    .cfg_enable  (slice_cfg_enable[4]),
+    .cfg_enable  (1'b1),
     .req_valid   (slice_req_valid[4]),
     .req_ready   (slice_req_ready[4]),
     .req_op      (slice_req_op[4]),
@@ -864,7 +864,7 @@ module hdrcache #(
   hdr_slice u_slice5 (
     .clk         (clk),
     .reset       (slice_reset[5]),
-    .cfg_enable  (slice_cfg_enable[5]),
+    .cfg_enable  (1'b1),
     .req_valid   (slice_req_valid[5]),
     .req_ready   (slice_req_ready[5]),
     .req_op      (slice_req_op[5]),
@@ -904,7 +904,7 @@ module hdrcache #(
   hdr_slice u_slice6 (
     .clk         (clk),
     .reset       (slice_reset[6]),
-    .cfg_enable  (slice_cfg_enable[6]),
+    .cfg_enable  (1'b1),
     .req_valid   (slice_req_valid[6]),
     .req_ready   (slice_req_ready[6]),
     .req_op      (slice_req_op[6]),
@@ -944,7 +944,7 @@ module hdrcache #(
   hdr_slice u_slice7 (
     .clk         (clk),
     .reset       (slice_reset[7]),
-    .cfg_enable  (slice_cfg_enable[7]),
+    .cfg_enable  (1'b1),
     .req_valid   (slice_req_valid[7]),
     .req_ready   (slice_req_ready[7]),
     .req_op      (slice_req_op[7]),

@@ -43,15 +43,38 @@ module pb_port_pipe #(
   localparam int FILL_BITS = DATA_BITS + 13;
   localparam int COMMIT_BITS = DATA_BITS + LINE_BYTES + 32;
 
-  logic                   reset_q1;
-  logic                   reset_q2;
-  logic                   reset_any;
-  logic                   read_push;
-  logic                   read_room_next;
-  logic                   write_pop;
-  logic [COMMIT_BITS-1:0] write_head;
-  logic [2:0]             write_slice;
-  logic [4:0]             write_thread;
+  // Select and load enables are copied for every 32 bits, so that no register drives a whole bus
+  localparam int GROUP_BITS = 32;
+  localparam int FILL_GROUPS = (FILL_BITS + GROUP_BITS - 1) / GROUP_BITS;
+  localparam int COMMIT_GROUPS = (COMMIT_BITS + GROUP_BITS - 1) / GROUP_BITS;
+
+  logic                     reset_q1;
+  logic                     reset_q2;
+  logic                     reset_any;
+
+  logic                     input_valid;
+  logic                     input_valid_held;
+  logic [FILL_BITS-1:0]     input_data;
+  logic                     skid_valid;
+  logic                     skid_valid_next;
+  logic [FILL_GROUPS-1:0]   skid_select;
+  logic [FILL_BITS-1:0]     skid_data;
+  logic                     read_room;
+
+  logic [1:0][COMMIT_BITS-1:0] ring;
+  logic [1:0]               write_pointer;
+  logic [1:0]               read_pointer;
+  logic [1:0]               read_pointer_next;
+  logic [1:0]               ring_count;
+  logic                     ring_any;
+  logic                     output_load;
+  logic                     output_advance;
+  logic [COMMIT_GROUPS-1:0] output_valid;
+  logic [COMMIT_GROUPS-1:0] ring_select;
+  logic [COMMIT_GROUPS-1:0] ring_slot;
+  logic [COMMIT_BITS-1:0]   output_data;
+  logic [2:0]               write_slice;
+  logic [4:0]               write_thread;
 
   // Register the reset twice. The second register clears the stages.
   always_ff @(posedge clk) begin
@@ -61,67 +84,126 @@ module pb_port_pipe #(
 
   assign reset_any = reset | reset_q1 | reset_q2;
 
-  // Read stage
-  assign read_push = pbr_valid & pbr_ready;
-
-  skid_buffer #(
-    .WIDTH (FILL_BITS),
-    .DEPTH (2)
-  ) u_read (
-    .clk             (clk),
-    .clear           (reset_q2),
-    .push            (read_push),
-    .push_data       ({pbr_slice, pbr_kind, pbr_line, pbr_thread, pbr_data}),
-    .pop             (read_pop),
-    .head_valid      (read_valid),
-    .head_data       (read_beat),
-    .room            (),
-    .head_valid_next (),
-    .room_next       (read_room_next)
-  );
-
+  // Capture the read pins at every edge at which ready is high
   always_ff @(posedge clk) begin
-    pbr_ready <= !reset_any && read_room_next;
+    if (pbr_ready) begin
+      input_data <= {pbr_slice, pbr_kind, pbr_line, pbr_thread, pbr_data};
+    end
   end
 
-  // Write-back stage
-  assign write_pop = pbw_valid & pbw_ready;
+  assign input_valid_held = input_valid & !(read_pop & !skid_valid);
 
-  skid_buffer #(
-    .WIDTH (COMMIT_BITS),
-    .DEPTH (2)
-  ) u_write (
-    .clk             (clk),
-    .clear           (reset_q2),
-    .push            (write_push),
-    .push_data       (write_line),
-    .pop             (write_pop),
-    .head_valid      (pbw_valid),
-    .head_data       (write_head),
-    .room            (),
-    .head_valid_next (),
-    .room_next       (write_room_next)
-  );
+  // Move a beat that the crossbar did not take into the skid register, which the crossbar sees first
+  always_ff @(posedge clk) begin
+    if (pbr_ready && input_valid) begin
+      skid_data <= input_data;
+    end
+  end
 
-  assign {write_slice, write_thread, pbw_mask, pbw_addr, pbw_data} = write_head;
+  always_comb begin
+    if (skid_valid) begin
+      skid_valid_next = !read_pop | (pbr_ready & input_valid);
+    end
+    else begin
+      skid_valid_next = pbr_ready & input_valid & !read_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q2) begin
+      input_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_select <= '0;
+    end
+    else begin
+      input_valid <= pbr_ready ? pbr_valid : input_valid_held;
+      skid_valid <= skid_valid_next;
+      skid_select <= {FILL_GROUPS{skid_valid_next}};
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < FILL_BITS; b++) begin
+      read_beat[b] = skid_select[b / GROUP_BITS] ? skid_data[b] : input_data[b];
+    end
+  end
+
+  assign read_valid = skid_valid | input_valid;
+
+  // While ready is high a beat may arrive at every edge, so the skid register must be free
+  // after this edge whatever the pins do.
+  assign read_room = pbr_ready ? !skid_valid_next : !(skid_valid_next & input_valid_held);
+
+  always_ff @(posedge clk) begin
+    pbr_ready <= !reset_any && read_room;
+  end
+
+  // Write-back stage: the pin register and a ring of two lines behind it. Every pushed line is
+  // written into the ring, and the pin register takes the oldest line that it has not yet shown.
+  assign ring_count = write_pointer - read_pointer;
+  assign ring_any = ring_count != 2'd0;
+  assign output_load = !pbw_valid | pbw_ready;
+  assign output_advance = output_load & (ring_any | write_push);
+  assign read_pointer_next = read_pointer + {1'b0, output_advance};
+
+  always_ff @(posedge clk) begin
+    if (write_push) begin
+      ring[write_pointer[0]] <= write_line;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q2) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      pbw_valid <= 1'b0;
+      output_valid <= '0;
+      ring_select <= '0;
+      ring_slot <= '0;
+    end
+    else begin
+      write_pointer <= write_pointer + {1'b0, write_push};
+      read_pointer <= read_pointer_next;
+      pbw_valid <= !output_load | ring_any | write_push;
+      output_valid <= {COMMIT_GROUPS{!output_load | ring_any | write_push}};
+      ring_select <= {COMMIT_GROUPS{write_pointer + {1'b0, write_push} != read_pointer_next}};
+      ring_slot <= {COMMIT_GROUPS{read_pointer_next[0]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < COMMIT_BITS; b++) begin
+      if (pbw_ready || !output_valid[b / GROUP_BITS]) begin
+        if (ring_select[b / GROUP_BITS]) begin
+          output_data[b] <= ring[ring_slot[b / GROUP_BITS]][b];
+        end
+        else begin
+          output_data[b] <= write_line[b];
+        end
+      end
+    end
+  end
+
+  assign {write_slice, write_thread, pbw_mask, pbw_addr, pbw_data} = output_data;
+
+  // Room for a push at the next edge even if no line leaves at this edge
+  assign write_room_next = 3'(pbw_valid) + 3'(ring_count) + 3'(write_push) <= 3'd2;
 
   // Acknowledge every line taken at the pins
   always_ff @(posedge clk) begin
     if (reset_q2) begin
       ack_valid <= 1'b0;
-      evt_wback <= 1'b0;
     end
     else begin
-      ack_valid <= write_pop;
-      evt_wback <= write_pop;
+      ack_valid <= pbw_valid & pbw_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_pop) begin
-      ack_slice <= write_slice;
-      ack_thread <= write_thread;
-    end
+    ack_slice <= write_slice;
+    ack_thread <= write_thread;
   end
+
+  assign evt_wback = ack_valid;
 
 endmodule

@@ -13,7 +13,6 @@ module strip_pipeline (
 
   // Configuration leaves
   output logic [7:0] pipe_enable,
-  output logic [7:0] slice_cfg_enable,
 
   // Events, from their sources to the counters
   input  logic [7:0] evt_request,
@@ -41,8 +40,6 @@ module strip_pipeline (
   logic [3:0]      tap_reset;
   logic [3:0][7:0] tap_enable;
   logic [7:0]      leaf_enable;
-  logic [7:0]      slice_enable_q1;
-  logic [7:0]      slice_enable_q2;
 
   // Main chain, one register per column
   assign chain_reset[0] = core_reset;
@@ -114,22 +111,6 @@ module strip_pipeline (
   end
 
   assign pipe_enable = leaf_enable;
-
-  // Delay the slice's copy so that its thread port stage closes first
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (slice_reset[i]) begin
-        slice_enable_q1[i] <= 1'b1;
-        slice_enable_q2[i] <= 1'b1;
-        slice_cfg_enable[i] <= 1'b1;
-      end
-      else begin
-        slice_enable_q1[i] <= leaf_enable[i];
-        slice_enable_q2[i] <= slice_enable_q1[i];
-        slice_cfg_enable[i] <= slice_enable_q2[i];
-      end
-    end
-  end
 
   // Event pipelines
   delay_line #(
