@@ -328,7 +328,7 @@ Request ready
 5. Bank scheduling makes the slice's next request wait, in the cases that the
    plan lists under Slice. None of them arises while consecutive requests read
    different banks, apart from a COMMIT's line reads and a fill line that has
-   waited 8 cycles for its bank.
+   waited 4 cycles for its bank.
 
 Line walks
 ~~~~~~~~~~
@@ -432,6 +432,6 @@ Address         Name    Access Description
 =============== ======= ====== ==========================================================
 
 Counters are 32 bits, wrap, run on ``clk``, and are cleared by a core reset
-and by CLEAR. An event is counted within 8 ``clk`` cycles of the transfer
+and by CLEAR. An event is counted within 16 ``clk`` cycles of the transfer
 that causes it. A slice whose ``slice_enable`` bit is 0 holds its request
 ready low, and finishes what it has accepted. Fills and commits go on.
