@@ -35,14 +35,14 @@ through one register per column to column 3. Columns 0 to 2 add padding
 registers so that every column holds the reset three registers after the
 synchronizer. From there, one more register next to each unit drives the
 unit's reset input: the reset pin of each slice, the thread-port stage above
-it (which shares the slice's register), each packet-buffer port stage with its
-crossbar group, each crossbar column and the counters. Every unit registers
-its reset input twice and is cleared by the second of these registers. Each
-ready output of the unit is a register loaded with the inverse of the OR of
-the reset input and both reset registers, together with the unit's own
-conditions. It therefore falls two cycles before the unit is cleared, and it
-rises at the first edge at which the unit loads normally, so the first transfer
-reaches a unit that is out of reset.
+it and the port stage under it (which share the slice's register), each
+packet-buffer port stage with its crossbar group, each crossbar column and the
+counters. Every unit registers its reset input twice and is cleared by the
+second of these registers. Each ready output of the unit is a register loaded
+with the inverse of the OR of the reset input and both reset registers,
+together with the unit's own conditions. It therefore falls two cycles before
+the unit is cleared, and it rises at the first edge at which the unit loads
+normally, so the first transfer reaches a unit that is out of reset.
 
 Edges are counted from the first rising edge of ``clk`` at which the
 synchronizer samples the new level of ``rst_n`` (edge 0). Because ``rst_n`` is
@@ -149,6 +149,41 @@ register's valid bit, of the slice's ``rsp_ready`` and of the owed count, and
 ``thr{i}_req_ready``. The hold register and every select of a 266-bit
 multiplexer load from registers only.
 
+Slice port stages
+~~~~~~~~~~~~~~~~~
+
+``slice_port_pipe`` sits in the south band under its slice, within about
+100 um of the slice's fill and commit pins. Every south pin of the slice is
+driven by a register of this stage or read into one, except ``fill_data`` and
+its fields, which come from a 2:1 multiplexer with a select register beside
+it. The crossbars reach a slice only through its stage, so every path between
+a slice and its group is one register-to-register hop.
+
+=============== ============= ===================================================
+Part            Registers     Handshake
+=============== ============= ===================================================
+commit queue    2 x 317 bits  ``cmt_ready`` is a register, loaded high when at
+                              most one line will be held after the edge
+fill queue      2 x 266 bits  the ready to the group's output register is loaded
+                              in the same way
+acknowledgement 4 + 20 bits   one register stage in front of ``ack_valid`` and
+                              ``ack_thread``
+event pulses    2 bits        the first register after the slice's ``evt_line``
+                              and ``evt_drop``
+=============== ============= ===================================================
+
+Each queue needs two entries because its ready is loaded before the stage
+knows whether a line leaves at the next edge. With a line taken out in every
+cycle only one entry is in use, so the ready stays high and each direction
+carries one line per cycle. The group arbiter sees the head of the commit
+queue, and the group's take register pops it at the next edge when the head
+is valid. The slice pops the fill queue with ``fill_ready``. Both queues write
+and read their two entries by pointer. The free entry is loaded at every edge
+at which the ready is high, whether or not a line comes, so its load enable
+depends on registers only and can be clock-gated. ``cmt_ready`` has a twin
+register for these enables, so that the register at the slice pin drives
+nothing else.
+
 Packet-buffer port stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -165,10 +200,11 @@ and the pin register loads the oldest line that it has not yet shown, from
 the ring or straight from the crossbar. ``pbw{j}_ready`` reaches only the
 load enables of the pin register (one for every 32 bits), its valid bit and
 the ring's read pointer. The room that the stage reports to the crossbar's
-arbiter counts the lines held and the line pushed at this edge, and assumes
-that none leaves, so the arbiter never sees the pin. With a line pushed and
-one taken in every cycle, two lines are counted and room stays high, so the
-port writes back one line per cycle.
+arbiter counts the lines held and the push granted for this edge, and assumes
+that none leaves, so the arbiter never sees the pin. The lines held are
+counted in a register of their own, so room is two gates from the grant. With
+a line pushed and one taken in every cycle, two lines are counted and room
+stays high, so the port writes back one line per cycle.
 
 ``pbw{j}_valid`` and the line come from the pin register. When a line is
 taken at the pins, the stage registers an acknowledgement (slice and thread
@@ -184,9 +220,10 @@ other three ports at the group's two columns. At every edge each source head
 does one of these:
 
 1. If its slice field names a slice of this group, it competes for that
-   slice's input register. The register is loaded when it is empty or the
-   slice takes its beat at this edge (``fill_ready``). Among the heads for the
-   slice, the port after the one served last wins (round-robin over ports).
+   slice's output register in the group. The register is loaded when it is
+   empty or the slice's port stage takes its beat at this edge, which the
+   stage's registered ready tells. Among the heads for the slice, the port
+   after the one served last wins (round-robin over ports).
 2. Otherwise it moves to its lane's buffer at the next column, if that buffer
    is empty before the edge.
 
@@ -194,8 +231,8 @@ A port's beats to one slice always take the same path, so they arrive in the
 order in which the port accepted them. A beat that waits for its slice holds
 the beats behind it on its lane.
 
-A beat accepted at ``pbr{j}`` at edge ``e`` is in the slice's input register
-after edge ``e + 1 + k``, where ``k`` is the number of columns between port
+A beat accepted at ``pbr{j}`` at edge ``e`` is in the slice's port stage
+after edge ``e + 2 + k``, where ``k`` is the number of columns between port
 ``j`` and the slice (0 to 3). Each port feeds the slices of its own group at
 one beat per cycle. A lane carries a beat every second cycle, because its
 buffer is only refilled in the cycle after it is emptied. With every port
@@ -210,12 +247,17 @@ strip and crosses every column in a one-entry buffer. Each group has one slot
 for each port. The slot for the group's own port is that port's write-back
 stage, and the slot for another port is the lane buffer at the column toward
 it. A slot takes at most one line per edge, from the lane that arrives from
-the far side (from either side for the own port) or from one of the group's
-two slices. Every line carries its address, byte mask, slice and thread, so
-any port can take any line.
+the far side (from either side for the own port) or from the port stage of one
+of the group's two slices. Every line carries its address, byte mask, slice
+and thread, so any port can take any line.
 
-Grants are made one edge ahead and held in registers, so ``cmt_ready`` is a
-register and no handshake runs between columns within a cycle. The line
+Grants are made one edge ahead and held in registers, so the take signal to
+each port stage is a register and no handshake runs between columns within a
+cycle. Each side of a lane sees the other side through registers only. A
+group counts a lane line that the upstream group has been granted as present,
+and the upstream group counts the same grant as taking the room, whether or
+not a line then moves. The write-back stage counts a granted push in its room
+in the same way. A granted source that turns out empty moves nothing. The line
 multiplexer of each slot takes its selects from copies of the grant
 registers, one copy for every 64 bits of the 320-bit line, so that no grant
 register drives the whole line. At each edge the group arbiter decides for
@@ -225,12 +267,13 @@ the next edge:
    either no lane line waits for it or the slot's turn belongs to the slices.
    The turn alternates between the lane and the slices after every grant of
    the slot.
-2. The slices are served in two passes. The first serves a slice that holds a
-   line which is not taken at this edge. The second serves a slice whose line
-   is taken at this edge and which may or may not present another. Within a
-   pass, the two slices take turns at going first. A slice takes the first open
-   slot counting from a pointer that advances every cycle, and never more than
-   one slot.
+2. A slice whose port stage holds a line is served, never with more than one
+   slot. One slice leads: a slice whose line is not taken at this edge leads a
+   slice whose line is taken at this edge (which may or may not present
+   another), and otherwise the two take turns. Counting from a pointer that
+   advances every cycle, the leader takes the first open slot upward and the
+   other slice the first open slot downward. A single open slot goes to the
+   leader alone. A slice that is alone takes the first open slot upward.
 3. Each remaining slot with room goes to its lane. For the own-port slot with a
    line on both lanes, west and east alternate.
 
@@ -241,9 +284,11 @@ slot is filled every cycle. A slice that commits alone gets one line per
 cycle, since its own port's slot is open to it every cycle. The lines of one
 commit may leave through any port, in any order.
 
-A line taken from a slice at edge ``t`` is on the ``pbw{j}`` pins after edge
-``t`` when ``j`` is the slice's own port, and ``k`` edges later when ``k``
-columns lie between the slice and port ``j``.
+A line taken from a slice's port stage at edge ``t`` is on the ``pbw{j}`` pins
+after edge ``t`` when ``j`` is the slice's own port, and ``k`` edges later when
+``k`` columns lie between the slice and port ``j``. A line spends at least one
+cycle in the port stage, and two when the stage was empty, because the group
+only grants a stage that holds a line or whose line leaves at this edge.
 
 Acknowledgements
 ~~~~~~~~~~~~~~~~
@@ -252,9 +297,10 @@ Every line taken at ``pbw{j}`` is acknowledged to its slice on lane ``j`` of
 the slice's ``ack_valid`` and ``ack_thread`` pins. The write-back stage
 registers the acknowledgement at the edge of the transfer. It then runs
 outward along the strip through one register per column and reaches a
-register in front of each slice's acknowledgement pins, which keeps only the
-lanes that name that slice. The acknowledgement of a transfer at edge ``t`` is
-on the slice's pins after edge ``t + 1 + k``, where ``k`` is the number of
+register in each group, which keeps only the lanes that name a slice of the
+group, and then the slice's port stage, whose register drives the slice's
+acknowledgement pins. The acknowledgement of a transfer at edge ``t`` is
+on the slice's pins after edge ``t + 2 + k``, where ``k`` is the number of
 columns between the port and the slice (0 to 3). A commit completes only when
 all its lines have been acknowledged, so the COMMIT response always follows
 the last line's transfer at the pins.
@@ -284,13 +330,16 @@ Events and counters
 ~~~~~~~~~~~~~~~~~~~
 
 Each event pulse comes from a register at its source and passes through five
-more registers on its way to the west end, and the counter adds it at the
-next edge. An event is therefore counted 6 edges after the edge that registers
-it. ``REQS`` counts requests at the thread-port stage's pins, because a request
-may wait in the stage while the slice holds ``req_ready`` low. The slice's
-``evt_request`` output is not used. ``LINES`` and ``DROPS`` count the slice's
-``evt_line`` and ``evt_drop`` pulses, and ``WBACK`` counts the write-back
-stage's transfers.
+more registers on its way to the west end, and the counter adds it at the next
+edge. An event is therefore counted 6 edges after the edge that registers it.
+The slice's ``evt_line`` and ``evt_drop`` pass through three registers, the
+first in the slice's port stage, and are counted 4 edges after the slice
+registers them. They are kept short because the fill beats that cause
+``DROPS`` reach the slice only after the lanes and the port stage. ``REQS``
+counts requests at the thread-port stage's pins, because a request may wait in
+the stage while the slice holds ``req_ready`` low. The slice's ``evt_request``
+output is not used. ``LINES`` and ``DROPS`` count the slice's ``evt_line`` and
+``evt_drop`` pulses, and ``WBACK`` counts the write-back stage's transfers.
 
 AXI4-Lite registers
 ~~~~~~~~~~~~~~~~~~~
@@ -313,12 +362,15 @@ port shows each ready high in every second AXI cycle. A ready also stays low
 for one AXI cycle after its response has been taken. ``s_axi_bready`` and
 ``s_axi_rready`` reach only the valid register of their own response.
 
-The counters are 32-bit registers on ``clk`` at the west end. The read
-multiplexer on the AXI side reads them directly, as a synchronous path from
-``clk`` to ``axi_clk``. A write of 1 to ``CLEAR`` bit 0 holds a request for
-one AXI cycle, and the core side turns it into a clear of exactly one ``clk``
-cycle. ``STATUS`` bit 0 reads the second reset register of the west-end
-counters, which is high while the core registers are cleared.
+The counters are 32-bit registers on ``clk`` at the west end. Each counts in
+four bytes, and a byte steps at the same edge as the bytes below it wrap, from
+a flag registered one cycle ahead, so no carry runs through more than one byte
+in a cycle and a read never sees the bytes apart. The read multiplexer on the
+AXI side reads them directly, as a synchronous path from ``clk`` to
+``axi_clk``. A write of 1 to ``CLEAR`` bit 0 holds a request for one AXI
+cycle, and the core side turns it into a clear of exactly one ``clk`` cycle.
+``STATUS`` bit 0 reads the second reset register of the west-end counters,
+which is high while the core registers are cleared.
 
 Scan
 ~~~~
@@ -332,26 +384,29 @@ top's own registers. The layout flow stitches all of them, and until then
 Register count
 ~~~~~~~~~~~~~~
 
-The figures are from a synthesis of each unit alone at the SS corner for the
-core clock, with clock gating and the top's constraints, and count standard
-cells.
+The figures are from one synthesis of the whole top at the SS corner for the
+core clock, with clock gating, the top's constraints and the placed slice's
+timing view, and count standard cells. Registers are counted by the unit that
+holds them.
 
-=================== ========= =============== ===============
-Unit                Instances Registers each  Cells each
-=================== ========= =============== ===============
-``thr_port_pipe``   8         1,182           3,552
-``pb_port_pipe``    4         1,556           4,430
-``fill_xbar``       1         5,406           18,133
-``commit_xbar``     1         4,482           18,918
-``axil_regs``       1         1,052           4,247
-``strip_pipeline``  1         197             402
-``reset_sync``      2         2               6
-=================== ========= =============== ===============
+=================== ========= ===============
+Unit                Instances Registers each
+=================== ========= ===============
+``thr_port_pipe``   8         1,182
+``slice_port_pipe`` 8         1,215
+``pb_port_pipe``    4         1,561
+``fill_xbar``       1         5,422
+``commit_xbar``     1         4,478
+``axil_regs``       1         1,163
+``strip_pipeline``  1         149
+``reset_sync``      2         2
+=================== ========= ===============
 
-The units add up to 26,821 registers and about 88,000 cells, and a synthesis
-of the whole top gives the same registers in 86,752 cells. The port stages
-alone take 15,700 registers, because each one holds two or three entries of a
-266 to 320-bit interface. Synthesis must keep the padding registers of
+The top has 36,636 registers in 89,419 cells. Without the slice's timing view
+synthesis takes every slice output as late, keeps a multiplexer on the load
+enables that depend on one, and gives 91,709 cells. The port stages alone take
+25,400 registers, because each one holds two or three entries of a 266 to
+320-bit interface. Synthesis must keep the padding registers of
 ``strip_pipeline``: they have the same function as the column registers and
 would otherwise be merged into them, which would bring back the long path
 that they split.

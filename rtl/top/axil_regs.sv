@@ -74,10 +74,9 @@ module axil_regs (
   // Core domain
   logic             west_q1;
   logic             west_q2;
-  logic [EVENT_DEPTH-1:0] flush;
-  logic             counters_zero;
+  logic [EVENT_DEPTH-2:0] flush;
   logic             clear_seen;
-  logic             clear_pulse;
+  logic             counter_clear;
   logic [31:0]      requests [8];
   logic [31:0]      lines [8];
   logic [31:0]      drops [8];
@@ -242,39 +241,48 @@ module axil_regs (
 
   // Hold the counters at zero until the event pipelines have emptied
   always_ff @(posedge clk) begin
-    flush <= {flush[EVENT_DEPTH-2:0], west_q2};
+    flush <= {flush[EVENT_DEPTH-3:0], west_q2};
   end
 
-  assign counters_zero = west_q2 | (flush != '0);
-
-  // Turn a CLEAR write into one core cycle
+  // Turn a CLEAR write into one core cycle. The clear is loaded into one register, a cycle
+  // ahead, because it fans out to every counter bit.
   always_ff @(posedge clk) begin
     clear_seen <= clear_request;
-    clear_pulse <= clear_request & !clear_seen;
+    counter_clear <= west_q1 | west_q2 | (flush != '0) | (clear_request & !clear_seen);
   end
 
   // Event counters
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      if (counters_zero || clear_pulse) begin
-        requests[i] <= 32'd0;
-        lines[i] <= 32'd0;
-        drops[i] <= 32'd0;
-      end
-      else begin
-        requests[i] <= requests[i] + 32'(count_request[i]);
-        lines[i] <= lines[i] + 32'(count_line[i]);
-        drops[i] <= drops[i] + 32'(count_drop[i]);
-      end
-    end
-    for (int j = 0; j < 4; j++) begin
-      if (counters_zero || clear_pulse) begin
-        wbacks[j] <= 32'd0;
-      end
-      else begin
-        wbacks[j] <= wbacks[j] + 32'(count_wback[j]);
-      end
-    end
+
+  for (genvar i = 0; i < 8; i++) begin : g_slice_counter
+    event_counter u_requests (
+      .clk         (clk),
+      .clear       (counter_clear),
+      .event_pulse (count_request[i]),
+      .count       (requests[i])
+    );
+
+    event_counter u_lines (
+      .clk         (clk),
+      .clear       (counter_clear),
+      .event_pulse (count_line[i]),
+      .count       (lines[i])
+    );
+
+    event_counter u_drops (
+      .clk         (clk),
+      .clear       (counter_clear),
+      .event_pulse (count_drop[i]),
+      .count       (drops[i])
+    );
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_port_counter
+    event_counter u_wbacks (
+      .clk         (clk),
+      .clear       (counter_clear),
+      .event_pulse (count_wback[j]),
+      .count       (wbacks[j])
+    );
   end
 
   // Pass CTRL to the core. The last value is held while the AXI domain is in reset.

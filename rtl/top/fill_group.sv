@@ -10,6 +10,7 @@ module fill_group #(
   // Beats at the head of each port's lane, by port
   input  logic [3:0]                    src_valid,
   input  logic [3:0][8*LINE_BYTES+12:0] src_beat,
+  input  logic [3:0][2:0]               src_slice,
   output logic [3:0]                    src_pop,
 
   // Onward lanes, by port
@@ -28,7 +29,6 @@ module fill_group #(
 );
 
   localparam int DATA_BITS = 8 * LINE_BYTES;
-  localparam int SLICE_LSB = DATA_BITS + 10;
 
   logic             reset_q1;
   logic             reset_q2;
@@ -41,7 +41,8 @@ module fill_group #(
   logic [1:0][3:0]  grant;
   logic [1:0]       slice_free;
   logic [1:0]       slice_load;
-  logic [1:0][1:0]  priority_q;
+  logic [1:0][3:0]  high;
+  logic [1:0][3:0]  priority_q;
   logic [1:0][DATA_BITS+9:0] selected;
 
   // Register the reset twice. The second register clears the group.
@@ -53,8 +54,8 @@ module fill_group #(
   // Sort the heads into local and onward beats
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      dest_group[j] = src_beat[j][SLICE_LSB+2:SLICE_LSB+1];
-      dest_slice[j] = src_beat[j][SLICE_LSB];
+      dest_group[j] = src_slice[j][2:1];
+      dest_slice[j] = src_slice[j][0];
       local_beat[j] = src_valid[j] && dest_group[j] == 2'(GROUP);
       push_east[j] = src_valid[j] && to_east[j] && room_east[j];
       push_west[j] = src_valid[j] && to_west[j] && room_west[j];
@@ -77,18 +78,20 @@ module fill_group #(
     end
   end
 
-  // Pick a port for each slice, round-robin from the port after the last one served
+  // Pick a port for each slice, round-robin from the port after the last one served. priority_q
+  // marks the ports after that one, so the choice is the first marked candidate, or else the first.
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       slice_free[k] = !fill_valid[k] || fill_ready[k];
-      grant[k] = 4'b0000;
       for (int j = 0; j < 4; j++) begin
         candidate[k][j] = local_beat[j] && dest_slice[j] == 1'(k);
       end
-      for (int n = 3; n >= 0; n--) begin
-        if (candidate[k][(32'(priority_q[k]) + n) % 4]) begin
-          grant[k] = 4'b0001 << ((32'(priority_q[k]) + n) % 4);
-        end
+      high[k] = candidate[k] & priority_q[k];
+      if (high[k] != 4'b0000) begin
+        grant[k] = high[k] & (~high[k] + 4'd1);
+      end
+      else begin
+        grant[k] = candidate[k] & (~candidate[k] + 4'd1);
       end
       slice_load[k] = slice_free[k] && candidate[k] != 4'b0000;
     end
@@ -113,26 +116,24 @@ module fill_group #(
     for (int k = 0; k < 2; k++) begin
       if (reset_q2) begin
         fill_valid[k] <= 1'b0;
-        priority_q[k] <= 2'd0;
+        priority_q[k] <= 4'b1111;
       end
       else begin
         if (slice_free[k]) begin
           fill_valid[k] <= slice_load[k];
         end
         if (slice_load[k]) begin
-          for (int j = 0; j < 4; j++) begin
-            if (grant[k][j]) begin
-              priority_q[k] <= 2'(j + 1);
-            end
-          end
+          priority_q[k] <= ~4'({1'b0, grant[k], 1'b0} - 6'd1);
         end
       end
     end
   end
 
+  // Load the data whenever the register is free, so that its enable does not wait for the
+  // arbiter. With no beat granted the register takes zeros and stays invalid.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      if (slice_load[k]) begin
+      if (slice_free[k]) begin
         {fill_kind[k], fill_line[k], fill_thread[k], fill_data[k]} <= selected[k];
       end
     end

@@ -10,6 +10,7 @@ module fill_xbar #(
   // Read port stages
   input  logic [3:0]                    read_valid,
   input  logic [3:0][8*LINE_BYTES+12:0] read_beat,
+  input  logic [3:0][2:0]               read_slice,
   output logic [3:0]                    read_pop,
 
   // Slices
@@ -34,6 +35,7 @@ module fill_xbar #(
   // Per group and port
   logic [3:0][3:0]                src_valid;
   logic [3:0][3:0][FILL_BITS-1:0] src_beat;
+  logic [3:0][3:0][2:0]           src_slice;
   logic [3:0][3:0]                src_pop;
   logic [3:0][3:0]                room_east;
   logic [3:0][3:0]                room_west;
@@ -92,15 +94,18 @@ module fill_xbar #(
       if (j == g) begin : g_own
         assign src_valid[g][j] = read_valid[j];
         assign src_beat[g][j] = read_beat[j];
+        assign src_slice[g][j] = read_slice[j];
         assign read_pop[j] = src_pop[g][j];
       end
       else if (j < g) begin : g_from_west
         assign src_valid[g][j] = lane_valid[g-1][j];
         assign src_beat[g][j] = lane_beat[g-1][j];
+        assign src_slice[g][j] = lane_beat[g-1][j][FILL_BITS-1-:3];
       end
       else begin : g_from_east
         assign src_valid[g][j] = lane_valid[g][j];
         assign src_beat[g][j] = lane_beat[g][j];
+        assign src_slice[g][j] = lane_beat[g][j][FILL_BITS-1-:3];
       end
 
       if (g < 3 && j <= g) begin : g_east_room
@@ -126,6 +131,7 @@ module fill_xbar #(
       .reset       (group_reset[g]),
       .src_valid   (src_valid[g]),
       .src_beat    (src_beat[g]),
+      .src_slice   (src_slice[g]),
       .src_pop     (src_pop[g]),
       .room_east   (room_east[g]),
       .room_west   (room_west[g]),

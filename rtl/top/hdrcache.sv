@@ -238,6 +238,7 @@ module hdrcache #(
   localparam int DATA_BITS = 8 * LINE_BYTES;
   localparam int FILL_BITS = DATA_BITS + 13;
   localparam int COMMIT_BITS = DATA_BITS + LINE_BYTES + 32;
+  localparam int STAGE_BITS = COMMIT_BITS - 3;
 
   // Resets and configuration
   logic       core_reset;
@@ -254,6 +255,8 @@ module hdrcache #(
   logic [7:0] evt_request;
   logic [7:0] evt_line;
   logic [7:0] evt_drop;
+  logic [7:0] slice_evt_line;
+  logic [7:0] slice_evt_drop;
   logic [3:0] evt_wback;
   logic [7:0] count_request;
   logic [7:0] count_line;
@@ -291,12 +294,27 @@ module hdrcache #(
   logic [7:0][3:0]            ack_valid;
   logic [7:0][19:0]           ack_thread;
 
+  // Crossbar sides of the slice port stages
+  logic [7:0]                 beat_valid;
+  logic [7:0]                 beat_ready;
+  logic [7:0][DATA_BITS-1:0]  beat_data;
+  logic [7:0][4:0]            beat_thread;
+  logic [7:0][2:0]            beat_line;
+  logic [7:0][1:0]            beat_kind;
+  logic [7:0]                 stage_valid;
+  logic [7:0][STAGE_BITS-1:0] stage_line;
+  logic [7:0]                 stage_take;
+  logic [7:0][3:0]            lane_ack_valid;
+  logic [7:0][19:0]           lane_ack_thread;
+
   // Packet-buffer port stages
   logic [3:0]                  read_valid;
   logic [3:0][FILL_BITS-1:0]   read_beat;
+  logic [3:0][2:0]             read_slice;
   logic [3:0]                  read_pop;
   logic [3:0]                  write_push;
   logic [3:0][COMMIT_BITS-1:0] write_line;
+  logic [3:0]                  write_claim;
   logic [3:0]                  write_room_next;
   logic [3:0]                  port_ack_valid;
   logic [3:0][2:0]             port_ack_slice;
@@ -693,8 +711,8 @@ module hdrcache #(
     .ack_valid   (ack_valid[0]),
     .ack_thread  (ack_thread[0]),
     .evt_request (),
-    .evt_line    (evt_line[0]),
-    .evt_drop    (evt_drop[0]),
+    .evt_line    (slice_evt_line[0]),
+    .evt_drop    (slice_evt_drop[0]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_chain[0]),
@@ -733,8 +751,8 @@ module hdrcache #(
     .ack_valid   (ack_valid[1]),
     .ack_thread  (ack_thread[1]),
     .evt_request (),
-    .evt_line    (evt_line[1]),
-    .evt_drop    (evt_drop[1]),
+    .evt_line    (slice_evt_line[1]),
+    .evt_drop    (slice_evt_drop[1]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_chain[1]),
@@ -773,8 +791,8 @@ module hdrcache #(
     .ack_valid   (ack_valid[2]),
     .ack_thread  (ack_thread[2]),
     .evt_request (),
-    .evt_line    (evt_line[2]),
-    .evt_drop    (evt_drop[2]),
+    .evt_line    (slice_evt_line[2]),
+    .evt_drop    (slice_evt_drop[2]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_chain[2]),
@@ -813,8 +831,8 @@ module hdrcache #(
     .ack_valid   (ack_valid[3]),
     .ack_thread  (ack_thread[3]),
     .evt_request (),
-    .evt_line    (evt_line[3]),
-    .evt_drop    (evt_drop[3]),
+    .evt_line    (slice_evt_line[3]),
+    .evt_drop    (slice_evt_drop[3]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_chain[3]),
@@ -853,8 +871,8 @@ module hdrcache #(
     .ack_valid   (ack_valid[4]),
     .ack_thread  (ack_thread[4]),
     .evt_request (),
-    .evt_line    (evt_line[4]),
-    .evt_drop    (evt_drop[4]),
+    .evt_line    (slice_evt_line[4]),
+    .evt_drop    (slice_evt_drop[4]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_chain[4]),
@@ -893,8 +911,8 @@ module hdrcache #(
     .ack_valid   (ack_valid[5]),
     .ack_thread  (ack_thread[5]),
     .evt_request (),
-    .evt_line    (evt_line[5]),
-    .evt_drop    (evt_drop[5]),
+    .evt_line    (slice_evt_line[5]),
+    .evt_drop    (slice_evt_drop[5]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_chain[5]),
@@ -933,8 +951,8 @@ module hdrcache #(
     .ack_valid   (ack_valid[6]),
     .ack_thread  (ack_thread[6]),
     .evt_request (),
-    .evt_line    (evt_line[6]),
-    .evt_drop    (evt_drop[6]),
+    .evt_line    (slice_evt_line[6]),
+    .evt_drop    (slice_evt_drop[6]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_chain[6]),
@@ -973,8 +991,8 @@ module hdrcache #(
     .ack_valid   (ack_valid[7]),
     .ack_thread  (ack_thread[7]),
     .evt_request (),
-    .evt_line    (evt_line[7]),
-    .evt_drop    (evt_drop[7]),
+    .evt_line    (slice_evt_line[7]),
+    .evt_drop    (slice_evt_drop[7]),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_chain[7]),
@@ -983,6 +1001,271 @@ module hdrcache #(
 
   // The top's own chains are stitched in the layout flow
   assign scan_out = {4'b0000, scan_chain[8]};
+
+  // Fill, commit and acknowledgement stages under each slice
+  slice_port_pipe #(
+    .LINE_BYTES (LINE_BYTES)
+  ) u_slice_pipe0 (
+    .clk             (clk),
+    .reset           (slice_reset[0]),
+    .cmt_valid       (cmt_valid[0]),
+    .cmt_ready       (cmt_ready[0]),
+    .cmt_data        (cmt_data[0]),
+    .cmt_addr        (cmt_addr[0]),
+    .cmt_mask        (cmt_mask[0]),
+    .cmt_thread      (cmt_thread[0]),
+    .line_valid      (stage_valid[0]),
+    .line_data       (stage_line[0]),
+    .line_take       (stage_take[0]),
+    .beat_valid      (beat_valid[0]),
+    .beat_ready      (beat_ready[0]),
+    .beat_data       ({beat_kind[0], beat_line[0], beat_thread[0], beat_data[0]}),
+    .fill_valid      (fill_valid[0]),
+    .fill_ready      (fill_ready[0]),
+    .fill_data       (fill_data[0]),
+    .fill_thread     (fill_thread[0]),
+    .fill_line       (fill_line[0]),
+    .fill_kind       (fill_kind[0]),
+    .lane_ack_valid  (lane_ack_valid[0]),
+    .lane_ack_thread (lane_ack_thread[0]),
+    .ack_valid       (ack_valid[0]),
+    .ack_thread      (ack_thread[0]),
+    .slice_evt_line  (slice_evt_line[0]),
+    .slice_evt_drop  (slice_evt_drop[0]),
+    .evt_line        (evt_line[0]),
+    .evt_drop        (evt_drop[0])
+  );
+
+  slice_port_pipe #(
+    .LINE_BYTES (LINE_BYTES)
+  ) u_slice_pipe1 (
+    .clk             (clk),
+    .reset           (slice_reset[1]),
+    .cmt_valid       (cmt_valid[1]),
+    .cmt_ready       (cmt_ready[1]),
+    .cmt_data        (cmt_data[1]),
+    .cmt_addr        (cmt_addr[1]),
+    .cmt_mask        (cmt_mask[1]),
+    .cmt_thread      (cmt_thread[1]),
+    .line_valid      (stage_valid[1]),
+    .line_data       (stage_line[1]),
+    .line_take       (stage_take[1]),
+    .beat_valid      (beat_valid[1]),
+    .beat_ready      (beat_ready[1]),
+    .beat_data       ({beat_kind[1], beat_line[1], beat_thread[1], beat_data[1]}),
+    .fill_valid      (fill_valid[1]),
+    .fill_ready      (fill_ready[1]),
+    .fill_data       (fill_data[1]),
+    .fill_thread     (fill_thread[1]),
+    .fill_line       (fill_line[1]),
+    .fill_kind       (fill_kind[1]),
+    .lane_ack_valid  (lane_ack_valid[1]),
+    .lane_ack_thread (lane_ack_thread[1]),
+    .ack_valid       (ack_valid[1]),
+    .ack_thread      (ack_thread[1]),
+    .slice_evt_line  (slice_evt_line[1]),
+    .slice_evt_drop  (slice_evt_drop[1]),
+    .evt_line        (evt_line[1]),
+    .evt_drop        (evt_drop[1])
+  );
+
+  slice_port_pipe #(
+    .LINE_BYTES (LINE_BYTES)
+  ) u_slice_pipe2 (
+    .clk             (clk),
+    .reset           (slice_reset[2]),
+    .cmt_valid       (cmt_valid[2]),
+    .cmt_ready       (cmt_ready[2]),
+    .cmt_data        (cmt_data[2]),
+    .cmt_addr        (cmt_addr[2]),
+    .cmt_mask        (cmt_mask[2]),
+    .cmt_thread      (cmt_thread[2]),
+    .line_valid      (stage_valid[2]),
+    .line_data       (stage_line[2]),
+    .line_take       (stage_take[2]),
+    .beat_valid      (beat_valid[2]),
+    .beat_ready      (beat_ready[2]),
+    .beat_data       ({beat_kind[2], beat_line[2], beat_thread[2], beat_data[2]}),
+    .fill_valid      (fill_valid[2]),
+    .fill_ready      (fill_ready[2]),
+    .fill_data       (fill_data[2]),
+    .fill_thread     (fill_thread[2]),
+    .fill_line       (fill_line[2]),
+    .fill_kind       (fill_kind[2]),
+    .lane_ack_valid  (lane_ack_valid[2]),
+    .lane_ack_thread (lane_ack_thread[2]),
+    .ack_valid       (ack_valid[2]),
+    .ack_thread      (ack_thread[2]),
+    .slice_evt_line  (slice_evt_line[2]),
+    .slice_evt_drop  (slice_evt_drop[2]),
+    .evt_line        (evt_line[2]),
+    .evt_drop        (evt_drop[2])
+  );
+
+  slice_port_pipe #(
+    .LINE_BYTES (LINE_BYTES)
+  ) u_slice_pipe3 (
+    .clk             (clk),
+    .reset           (slice_reset[3]),
+    .cmt_valid       (cmt_valid[3]),
+    .cmt_ready       (cmt_ready[3]),
+    .cmt_data        (cmt_data[3]),
+    .cmt_addr        (cmt_addr[3]),
+    .cmt_mask        (cmt_mask[3]),
+    .cmt_thread      (cmt_thread[3]),
+    .line_valid      (stage_valid[3]),
+    .line_data       (stage_line[3]),
+    .line_take       (stage_take[3]),
+    .beat_valid      (beat_valid[3]),
+    .beat_ready      (beat_ready[3]),
+    .beat_data       ({beat_kind[3], beat_line[3], beat_thread[3], beat_data[3]}),
+    .fill_valid      (fill_valid[3]),
+    .fill_ready      (fill_ready[3]),
+    .fill_data       (fill_data[3]),
+    .fill_thread     (fill_thread[3]),
+    .fill_line       (fill_line[3]),
+    .fill_kind       (fill_kind[3]),
+    .lane_ack_valid  (lane_ack_valid[3]),
+    .lane_ack_thread (lane_ack_thread[3]),
+    .ack_valid       (ack_valid[3]),
+    .ack_thread      (ack_thread[3]),
+    .slice_evt_line  (slice_evt_line[3]),
+    .slice_evt_drop  (slice_evt_drop[3]),
+    .evt_line        (evt_line[3]),
+    .evt_drop        (evt_drop[3])
+  );
+
+  slice_port_pipe #(
+    .LINE_BYTES (LINE_BYTES)
+  ) u_slice_pipe4 (
+    .clk             (clk),
+    .reset           (slice_reset[4]),
+    .cmt_valid       (cmt_valid[4]),
+    .cmt_ready       (cmt_ready[4]),
+    .cmt_data        (cmt_data[4]),
+    .cmt_addr        (cmt_addr[4]),
+    .cmt_mask        (cmt_mask[4]),
+    .cmt_thread      (cmt_thread[4]),
+    .line_valid      (stage_valid[4]),
+    .line_data       (stage_line[4]),
+    .line_take       (stage_take[4]),
+    .beat_valid      (beat_valid[4]),
+    .beat_ready      (beat_ready[4]),
+    .beat_data       ({beat_kind[4], beat_line[4], beat_thread[4], beat_data[4]}),
+    .fill_valid      (fill_valid[4]),
+    .fill_ready      (fill_ready[4]),
+    .fill_data       (fill_data[4]),
+    .fill_thread     (fill_thread[4]),
+    .fill_line       (fill_line[4]),
+    .fill_kind       (fill_kind[4]),
+    .lane_ack_valid  (lane_ack_valid[4]),
+    .lane_ack_thread (lane_ack_thread[4]),
+    .ack_valid       (ack_valid[4]),
+    .ack_thread      (ack_thread[4]),
+    .slice_evt_line  (slice_evt_line[4]),
+    .slice_evt_drop  (slice_evt_drop[4]),
+    .evt_line        (evt_line[4]),
+    .evt_drop        (evt_drop[4])
+  );
+
+  slice_port_pipe #(
+    .LINE_BYTES (LINE_BYTES)
+  ) u_slice_pipe5 (
+    .clk             (clk),
+    .reset           (slice_reset[5]),
+    .cmt_valid       (cmt_valid[5]),
+    .cmt_ready       (cmt_ready[5]),
+    .cmt_data        (cmt_data[5]),
+    .cmt_addr        (cmt_addr[5]),
+    .cmt_mask        (cmt_mask[5]),
+    .cmt_thread      (cmt_thread[5]),
+    .line_valid      (stage_valid[5]),
+    .line_data       (stage_line[5]),
+    .line_take       (stage_take[5]),
+    .beat_valid      (beat_valid[5]),
+    .beat_ready      (beat_ready[5]),
+    .beat_data       ({beat_kind[5], beat_line[5], beat_thread[5], beat_data[5]}),
+    .fill_valid      (fill_valid[5]),
+    .fill_ready      (fill_ready[5]),
+    .fill_data       (fill_data[5]),
+    .fill_thread     (fill_thread[5]),
+    .fill_line       (fill_line[5]),
+    .fill_kind       (fill_kind[5]),
+    .lane_ack_valid  (lane_ack_valid[5]),
+    .lane_ack_thread (lane_ack_thread[5]),
+    .ack_valid       (ack_valid[5]),
+    .ack_thread      (ack_thread[5]),
+    .slice_evt_line  (slice_evt_line[5]),
+    .slice_evt_drop  (slice_evt_drop[5]),
+    .evt_line        (evt_line[5]),
+    .evt_drop        (evt_drop[5])
+  );
+
+  slice_port_pipe #(
+    .LINE_BYTES (LINE_BYTES)
+  ) u_slice_pipe6 (
+    .clk             (clk),
+    .reset           (slice_reset[6]),
+    .cmt_valid       (cmt_valid[6]),
+    .cmt_ready       (cmt_ready[6]),
+    .cmt_data        (cmt_data[6]),
+    .cmt_addr        (cmt_addr[6]),
+    .cmt_mask        (cmt_mask[6]),
+    .cmt_thread      (cmt_thread[6]),
+    .line_valid      (stage_valid[6]),
+    .line_data       (stage_line[6]),
+    .line_take       (stage_take[6]),
+    .beat_valid      (beat_valid[6]),
+    .beat_ready      (beat_ready[6]),
+    .beat_data       ({beat_kind[6], beat_line[6], beat_thread[6], beat_data[6]}),
+    .fill_valid      (fill_valid[6]),
+    .fill_ready      (fill_ready[6]),
+    .fill_data       (fill_data[6]),
+    .fill_thread     (fill_thread[6]),
+    .fill_line       (fill_line[6]),
+    .fill_kind       (fill_kind[6]),
+    .lane_ack_valid  (lane_ack_valid[6]),
+    .lane_ack_thread (lane_ack_thread[6]),
+    .ack_valid       (ack_valid[6]),
+    .ack_thread      (ack_thread[6]),
+    .slice_evt_line  (slice_evt_line[6]),
+    .slice_evt_drop  (slice_evt_drop[6]),
+    .evt_line        (evt_line[6]),
+    .evt_drop        (evt_drop[6])
+  );
+
+  slice_port_pipe #(
+    .LINE_BYTES (LINE_BYTES)
+  ) u_slice_pipe7 (
+    .clk             (clk),
+    .reset           (slice_reset[7]),
+    .cmt_valid       (cmt_valid[7]),
+    .cmt_ready       (cmt_ready[7]),
+    .cmt_data        (cmt_data[7]),
+    .cmt_addr        (cmt_addr[7]),
+    .cmt_mask        (cmt_mask[7]),
+    .cmt_thread      (cmt_thread[7]),
+    .line_valid      (stage_valid[7]),
+    .line_data       (stage_line[7]),
+    .line_take       (stage_take[7]),
+    .beat_valid      (beat_valid[7]),
+    .beat_ready      (beat_ready[7]),
+    .beat_data       ({beat_kind[7], beat_line[7], beat_thread[7], beat_data[7]}),
+    .fill_valid      (fill_valid[7]),
+    .fill_ready      (fill_ready[7]),
+    .fill_data       (fill_data[7]),
+    .fill_thread     (fill_thread[7]),
+    .fill_line       (fill_line[7]),
+    .fill_kind       (fill_kind[7]),
+    .lane_ack_valid  (lane_ack_valid[7]),
+    .lane_ack_thread (lane_ack_thread[7]),
+    .ack_valid       (ack_valid[7]),
+    .ack_thread      (ack_thread[7]),
+    .slice_evt_line  (slice_evt_line[7]),
+    .slice_evt_drop  (slice_evt_drop[7]),
+    .evt_line        (evt_line[7]),
+    .evt_drop        (evt_drop[7])
+  );
 
   // Packet-buffer port stages, one under each pair of slices
   pb_port_pipe #(
@@ -1004,9 +1287,11 @@ module hdrcache #(
     .pbw_mask        (pbw0_mask),
     .read_valid      (read_valid[0]),
     .read_beat       (read_beat[0]),
+    .read_slice      (read_slice[0]),
     .read_pop        (read_pop[0]),
     .write_push      (write_push[0]),
     .write_line      (write_line[0]),
+    .write_claim     (write_claim[0]),
     .write_room_next (write_room_next[0]),
     .ack_valid       (port_ack_valid[0]),
     .ack_slice       (port_ack_slice[0]),
@@ -1033,9 +1318,11 @@ module hdrcache #(
     .pbw_mask        (pbw1_mask),
     .read_valid      (read_valid[1]),
     .read_beat       (read_beat[1]),
+    .read_slice      (read_slice[1]),
     .read_pop        (read_pop[1]),
     .write_push      (write_push[1]),
     .write_line      (write_line[1]),
+    .write_claim     (write_claim[1]),
     .write_room_next (write_room_next[1]),
     .ack_valid       (port_ack_valid[1]),
     .ack_slice       (port_ack_slice[1]),
@@ -1062,9 +1349,11 @@ module hdrcache #(
     .pbw_mask        (pbw2_mask),
     .read_valid      (read_valid[2]),
     .read_beat       (read_beat[2]),
+    .read_slice      (read_slice[2]),
     .read_pop        (read_pop[2]),
     .write_push      (write_push[2]),
     .write_line      (write_line[2]),
+    .write_claim     (write_claim[2]),
     .write_room_next (write_room_next[2]),
     .ack_valid       (port_ack_valid[2]),
     .ack_slice       (port_ack_slice[2]),
@@ -1091,9 +1380,11 @@ module hdrcache #(
     .pbw_mask        (pbw3_mask),
     .read_valid      (read_valid[3]),
     .read_beat       (read_beat[3]),
+    .read_slice      (read_slice[3]),
     .read_pop        (read_pop[3]),
     .write_push      (write_push[3]),
     .write_line      (write_line[3]),
+    .write_claim     (write_claim[3]),
     .write_room_next (write_room_next[3]),
     .ack_valid       (port_ack_valid[3]),
     .ack_slice       (port_ack_slice[3]),
@@ -1110,13 +1401,14 @@ module hdrcache #(
     .column_reset (column_reset),
     .read_valid   (read_valid),
     .read_beat    (read_beat),
+    .read_slice   (read_slice),
     .read_pop     (read_pop),
-    .fill_valid   (fill_valid),
-    .fill_ready   (fill_ready),
-    .fill_data    (fill_data),
-    .fill_thread  (fill_thread),
-    .fill_line    (fill_line),
-    .fill_kind    (fill_kind)
+    .fill_valid   (beat_valid),
+    .fill_ready   (beat_ready),
+    .fill_data    (beat_data),
+    .fill_thread  (beat_thread),
+    .fill_line    (beat_line),
+    .fill_kind    (beat_kind)
   );
 
   // Commit crossbar
@@ -1126,16 +1418,14 @@ module hdrcache #(
     .clk             (clk),
     .group_reset     (group_reset),
     .column_reset    (column_reset),
-    .cmt_valid       (cmt_valid),
-    .cmt_ready       (cmt_ready),
-    .cmt_data        (cmt_data),
-    .cmt_addr        (cmt_addr),
-    .cmt_mask        (cmt_mask),
-    .cmt_thread      (cmt_thread),
-    .ack_valid       (ack_valid),
-    .ack_thread      (ack_thread),
+    .stage_valid     (stage_valid),
+    .stage_line      (stage_line),
+    .stage_take      (stage_take),
+    .ack_valid       (lane_ack_valid),
+    .ack_thread      (lane_ack_thread),
     .write_push      (write_push),
     .write_line      (write_line),
+    .write_claim     (write_claim),
     .write_room_next (write_room_next),
     .port_ack_valid  (port_ack_valid),
     .port_ack_slice  (port_ack_slice),

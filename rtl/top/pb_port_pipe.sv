@@ -25,11 +25,13 @@ module pb_port_pipe #(
   // Fill crossbar side
   output logic                     read_valid,
   output logic [8*LINE_BYTES+12:0] read_beat,
+  output logic [2:0]               read_slice,
   input  logic                     read_pop,
 
   // Commit crossbar side
   input  logic                     write_push,
   input  logic [9*LINE_BYTES+31:0] write_line,
+  input  logic                     write_claim,
   output logic                     write_room_next,
 
   // Acknowledgement and event
@@ -65,6 +67,19 @@ module pb_port_pipe #(
   logic [1:0]               write_pointer;
   logic [1:0]               read_pointer;
   logic [1:0]               read_pointer_next;
+  logic [1:0]               write_pointer_next;
+  logic                     pbw_valid_next;
+  logic [1:0]               held;
+  logic                     line_waiting;
+  logic                     select_if_advance;
+  logic                     select_if_stay;
+  logic                     advance_if_ready;
+  logic                     advance_if_not_ready;
+  logic                     select_if_ready;
+  logic                     select_if_not_ready;
+  logic                     slot_if_ready;
+  logic                     slot_if_not_ready;
+  logic [2:0]               held_sum;
   logic [1:0]               ring_count;
   logic                     ring_any;
   logic                     output_load;
@@ -130,6 +145,17 @@ module pb_port_pipe #(
 
   assign read_valid = skid_valid | input_valid;
 
+  // Keep the head's slice field in a register of its own as well, because the crossbar's
+  // arbiter decodes it ahead of the 269-bit multiplexer
+  always_ff @(posedge clk) begin
+    if (skid_valid_next) begin
+      read_slice <= (pbr_ready && input_valid) ? input_data[FILL_BITS-1-:3] : skid_data[FILL_BITS-1-:3];
+    end
+    else begin
+      read_slice <= pbr_ready ? pbr_slice : input_data[FILL_BITS-1-:3];
+    end
+  end
+
   // While ready is high a beat may arrive at every edge, so the skid register must be free
   // after this edge whatever the pins do.
   assign read_room = pbr_ready ? !skid_valid_next : !(skid_valid_next & input_valid_held);
@@ -152,22 +178,40 @@ module pb_port_pipe #(
     end
   end
 
+  assign write_pointer_next = write_pointer + {1'b0, write_push};
+  assign pbw_valid_next = !output_load | ring_any | write_push;
+  assign held_sum = 3'(held) + 3'(write_push);
+
+  // pbw_ready arrives late from the pins, so the pointer state is worked out for both of its
+  // values and pbw_ready picks one at the last gate
+  assign line_waiting = ring_any | write_push;
+  assign select_if_advance = write_pointer_next != read_pointer + 2'd1;
+  assign select_if_stay = write_pointer_next != read_pointer;
+  assign advance_if_ready = line_waiting;
+  assign advance_if_not_ready = !pbw_valid & line_waiting;
+  assign select_if_ready = advance_if_ready ? select_if_advance : select_if_stay;
+  assign select_if_not_ready = advance_if_not_ready ? select_if_advance : select_if_stay;
+  assign slot_if_ready = read_pointer[0] ^ advance_if_ready;
+  assign slot_if_not_ready = read_pointer[0] ^ advance_if_not_ready;
+
   always_ff @(posedge clk) begin
     if (reset_q2) begin
       write_pointer <= 2'd0;
       read_pointer <= 2'd0;
       pbw_valid <= 1'b0;
+      held <= 2'd0;
       output_valid <= '0;
       ring_select <= '0;
       ring_slot <= '0;
     end
     else begin
-      write_pointer <= write_pointer + {1'b0, write_push};
+      write_pointer <= write_pointer_next;
       read_pointer <= read_pointer_next;
-      pbw_valid <= !output_load | ring_any | write_push;
+      pbw_valid <= pbw_valid_next;
+      held <= 2'(pbw_valid & pbw_ready ? held_sum - 3'd1 : held_sum);
       output_valid <= {COMMIT_GROUPS{!output_load | ring_any | write_push}};
-      ring_select <= {COMMIT_GROUPS{write_pointer + {1'b0, write_push} != read_pointer_next}};
-      ring_slot <= {COMMIT_GROUPS{read_pointer_next[0]}};
+      ring_select <= {COMMIT_GROUPS{pbw_ready ? select_if_ready : select_if_not_ready}};
+      ring_slot <= {COMMIT_GROUPS{pbw_ready ? slot_if_ready : slot_if_not_ready}};
     end
   end
 
@@ -186,8 +230,10 @@ module pb_port_pipe #(
 
   assign {write_slice, write_thread, pbw_mask, pbw_addr, pbw_data} = output_data;
 
-  // Room for a push at the next edge even if no line leaves at this edge
-  assign write_room_next = 3'(pbw_valid) + 3'(ring_count) + 3'(write_push) <= 3'd2;
+  // Room for a push at the next edge even if no line leaves at this edge: at most two lines
+  // held, counting a granted push whether or not a line comes. The lines held are counted in
+  // a register of their own, so that room is two gates from the crossbar's grant registers.
+  assign write_room_next = held != 2'd3 && !(held == 2'd2 && write_claim);
 
   // Acknowledge every line taken at the pins
   always_ff @(posedge clk) begin

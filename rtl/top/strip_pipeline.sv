@@ -112,14 +112,26 @@ module strip_pipeline (
 
   assign pipe_enable = leaf_enable;
 
-  // Event pipelines
+  // Event pipelines. The slice port stages hold the first register of the slices' own events.
+  // These take two registers less than the others, because a dropped fill beat reaches its
+  // slice only after the lanes and the port stage, and must still be counted soon after its
+  // transfer at the pins. Three registers still cover the strip at about 300 um each.
   delay_line #(
-    .WIDTH (28),
+    .WIDTH (12),
     .DEPTH (EVENT_DEPTH)
   ) u_events (
     .clk (clk),
-    .in  ({evt_wback, evt_drop, evt_line, evt_request}),
-    .out ({count_wback, count_drop, count_line, count_request})
+    .in  ({evt_wback, evt_request}),
+    .out ({count_wback, count_request})
+  );
+
+  delay_line #(
+    .WIDTH (16),
+    .DEPTH (EVENT_DEPTH - 3)
+  ) u_slice_events (
+    .clk (clk),
+    .in  ({evt_drop, evt_line}),
+    .out ({count_drop, count_line})
   );
 
 endmodule
