@@ -38,6 +38,9 @@ ROUTER := laypnr
 ROUTER_VERSION := $(shell $(ROUTER) -version 2>&1 | head -n 1)
 router_run = $(ROUTER) -threads $(THREADS) -exit $(1)
 
+# The router's own commands, which the layout scripts reach through their hooks
+FLOW_HOOKS := tools/hooks.tcl
+
 # Simulator
 SIM := poppy
 SIM_VERSION := $(shell $(SIM) --version 2>&1)
