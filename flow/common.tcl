@@ -31,21 +31,34 @@ proc read_physical_libraries {} {
   }
 }
 
-# The SRAM has a typical view only, so the same file serves both corners.
-proc read_timing_libraries {corner} {
+# The SRAM has a typical view only, so the same file serves every corner.
+# With a list of corners, each gets its own libraries in one session.
+proc read_timing_libraries {corners} {
   global platform_dir vt_tags vt_names level build_root
-  set process [dict get {slow SS fast FF typical TT} $corner]
-  set lib_dir $platform_dir/lib/NLDM
-  foreach tag $vt_tags {
-    set vt [dict get $vt_names $tag]
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-      set file [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib*]
-      read_liberty [lindex $file 0]
-    }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  read_liberty $platform_dir/lib/NLDM/fakeram7_64x256.lib
-  if {$level eq "hdrcache"} {
-    read_liberty $build_root/hdr_slice/views/hdr_slice_$corner.lib
+  set lib_dir $platform_dir/lib/NLDM
+  foreach corner $corners {
+    set process [dict get {slow SS fast FF typical TT} $corner]
+    set files {}
+    foreach tag $vt_tags {
+      set vt [dict get $vt_names $tag]
+      foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        lappend files [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib*] 0]
+      }
+    }
+    lappend files $lib_dir/fakeram7_64x256.lib
+    if {$level eq "hdrcache"} {
+      lappend files $build_root/hdr_slice/views/hdr_slice_$corner.lib
+    }
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
   }
 }
 
@@ -56,50 +69,155 @@ if {[info exists ::env(SDC_DIR)]} {
 }
 
 proc read_constraints {} {
-  global sdc_dir level platform_dir
+  global sdc_dir level
   read_sdc $sdc_dir/$level.func.sdc
+  read_wire_values
+}
 
-  # Estimate wires from the platform's fitted layer values
+# Estimate wires from the platform's fitted layer values. Clock wires are
+# taken on M5, because the platform's clock value is about 2.7 times M5's
+# resistance.
+proc read_wire_values {} {
+  global platform_dir
   source $platform_dir/setRC.tcl
-
-  # Take clock wires on M5, because the platform's clock value is about 2.7 times M5's resistance
   set_wire_rc -clock -layer M5
 }
 
-# Routing layers
+# Read the constraints again once the tree stands, so that port budgets
+# count from the mean clock arrival
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
+# Routing layers. Clock nets that reach no register, the trunk and the upper
+# levels of the trees, keep to the level's clock layers.
 proc set_layers {} {
-  global top_routing_layer
-  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  global top_routing_layer clock_bottom_layer
+  set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
 }
 
 # Cells kept out of repairs
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* SDFL*}
 
+# Repeaters for slew, load and wire length are strong buffers only. The small
+# ones double the count on long nets, and every instance counts against the
+# B0 revision's 3% of changes.
+set weak_repeaters {BUFx2_* BUFx3_* BUFx4_* BUFx5_* INVx1_* INVx2_* INVx3_* INVx4_*}
+
+# Data slews are repaired to 90 ps, B0's limit, rather than to A0's 120 ps,
+# so that B0 finds no transition to mend
+set slew_margin 25
+
+# Fillers and decaps for the rows, in every flavour, because a gap takes a
+# filler of the flavour of its neighbours
+set filler_cells {}
+foreach flavour {R L SL} {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${name}_ASAP7_75t_$flavour
+  }
+}
+
+# Hold delay cells, barred by the platform's xp pattern, are freed for hold
+# repair alone
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Give nets that span far the upper layers of the level's rules, longest
+# first, so that estimates, repeater spacing and the router agree
+proc route_long_nets {} {
+  global long_net_layers
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set rules [lsort -real -decreasing -index 0 $long_net_layers]
+  set assigned [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] + [$net getBTermCount] > 64} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+    foreach rule $rules {
+      lassign $rule length layers
+      if {$span >= $length} {
+        dict lappend assigned $layers [$net getName]
+        break
+      }
+    }
+  }
+  dict for {layers names} $assigned {
+    if {[run_hook net_layers $layers $names]} {
+      puts "Long nets: [llength $names] on $layers"
+    } else {
+      puts "Long nets: [llength $names] left to the router's own layer choice, with no hook to assign $layers"
+    }
+  }
+}
+
+# Repair slew, load and fanout with strong repeaters, spaced for the layers
+# that long nets are given. Tie cells and scan_en, which case analysis holds,
+# get buffer trees too.
+proc repair_nets {} {
+  global weak_repeaters slew_margin repeater_layers
+  set_dont_use $weak_repeaters
+  set_wire_rc -signal -layers $repeater_layers
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -cap_margin 10 -case_ports
+  unset_dont_use $weak_repeaters
+  read_wire_values
+  estimate_parasitics -placement
+}
+
 # Tool hooks, read when make names a file of them
-proc run_hook {stage} {
+proc run_hook {stage args} {
   if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
     if {[info procs hook_$stage] eq ""} {
       source $::env(FLOW_HOOKS)
     }
     if {[info procs hook_$stage] ne ""} {
       puts "Running hook for $stage"
-      hook_$stage
+      hook_$stage {*}$args
+      return 1
     }
   }
+  return 0
 }
 
 # Open a saved stage for the next one
-proc open_stage {stage {corner slow}} {
+proc open_stage {stage {corners slow}} {
   global block_dir dont_use_cells
-  read_timing_libraries $corner
+  read_timing_libraries $corners
   read_db $block_dir/$stage.odb
   read_constraints
   set_layers
   set_dont_use $dont_use_cells
 }
 
+# Join every cell, new ones too, to the supplies
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
 proc save_stage {stage} {
   global block_dir
+  connect_supplies
   write_db $block_dir/$stage.odb
   puts "Saved $block_dir/$stage.odb"
 }
@@ -121,6 +239,9 @@ proc report_utilization {{file ""}} {
     set area [expr {[$master getWidth] * [$master getHeight] / $square}]
     if {[string match TAPCELL* $name]} {
       set tap_area [expr {$tap_area + $area}]
+      continue
+    }
+    if {[regexp {^(FILLER|DECAP)} $name]} {
       continue
     }
     set cell_area [expr {$cell_area + $area}]
@@ -151,15 +272,27 @@ proc report_utilization {{file ""}} {
   }
 }
 
-# Timing summary at the slow corner
+# Timing summary: setup at the slow corner, hold at every corner loaded
 proc report_stage_timing {stage} {
   global block_dir
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  set setup_scene [expr {"slow" in $scenes ? "slow" : [lindex $scenes 0]}]
   set file $block_dir/reports/$stage.timing.rpt
-  report_worst_slack -max > $file
-  report_tns >> $file
-  report_checks -path_delay max -group_path_count 20 -format end >> $file
-  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  set lines [list [format "setup %s WNS %.1f TNS %.1f" $setup_scene \
+    [worst_slack -max -scene $setup_scene] [total_negative_slack -max -scene $setup_scene]]]
+  foreach scene $scenes {
+    lappend lines [format "hold %s WNS %.1f TNS %.1f" $scene \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  set out [open $file w]
+  puts $out [join $lines \n]
+  close $out
+  report_checks -path_delay max -scenes $setup_scene -group_path_count 20 -format end >> $file
+  report_checks -path_delay max -scenes $setup_scene -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-  puts "WNS [format %.1f [worst_slack -max]] TNS [format %.1f [total_negative_slack -max]]"
+  foreach line $lines {
+    puts $line
+  }
 }

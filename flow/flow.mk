@@ -1,7 +1,8 @@
-# Layout through placement, both levels
+# Layout, both levels
 
 # The router's command line comes from tools/tools.mk (router_run)
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 FLOW_HOOKS ?=
 export FLOW_HOOKS
 
@@ -9,7 +10,7 @@ SLICE_DIR := build/hdr_slice
 TOP_DIR := build/hdrcache
 SLICE_VIEWS := $(SLICE_DIR)/views/hdr_slice.lef $(foreach corner,slow fast typical,$(SLICE_DIR)/views/hdr_slice_$(corner).lib)
 
-FLOW_COMMON := flow/common.tcl flow/pins.tcl flow/scan.tcl constraints/common.sdc
+FLOW_COMMON := flow/common.tcl flow/pins.tcl flow/scan.tcl flow/tree.tcl constraints/common.sdc $(FLOW_HOOKS)
 SLICE_FLOW := $(FLOW_COMMON) flow/hdr_slice/settings.tcl flow/hdrcache/settings.tcl constraints/hdr_slice.func.sdc
 TOP_FLOW := $(FLOW_COMMON) flow/hdrcache/settings.tcl constraints/hdrcache.func.sdc
 
@@ -17,29 +18,66 @@ TOP_FLOW := $(FLOW_COMMON) flow/hdrcache/settings.tcl constraints/hdrcache.func.
 flow_stage = @mkdir -p $(dir $(1)) && echo "layout: $(3) $(notdir $(basename $(1)))" && \
 	LEVEL=$(3) $(4) $(call router_run,$(2)) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
-.PHONY: slice-floorplan slice-place slice-views top-floorplan top-place top-congestion \
-	layout-place layout-check layout-pictures
+.PHONY: slice-floorplan slice-place slice-cts slice-groute slice-route slice-final slice-views slice-gds \
+	top-floorplan top-place top-congestion top-cts top-groute top-route top-final top-gds \
+	layout-place layout-route layout-final layout-check layout-pictures
 
 slice-floorplan: $(SLICE_DIR)/2_3_pdn.odb
 slice-place: $(SLICE_DIR)/3_place.odb
+slice-cts: $(SLICE_DIR)/4_cts.odb
+slice-groute: $(SLICE_DIR)/5_1_groute.odb
+slice-route: $(SLICE_DIR)/5_2_route.odb
+slice-final: $(SLICE_DIR)/final.def
 slice-views: $(SLICE_VIEWS)
+slice-gds: $(SLICE_DIR)/final.gds
 top-floorplan: $(TOP_DIR)/2_3_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb
-top-congestion: $(TOP_DIR)/reports/4_1_groute.south_band.rpt
-layout-place: slice-place slice-views top-place top-congestion
+top-congestion: $(TOP_DIR)/reports/3_4_congestion.south_band.rpt
+top-cts: $(TOP_DIR)/4_cts.odb
+top-groute: $(TOP_DIR)/5_1_groute.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/final.def
+top-gds: $(TOP_DIR)/final.gds
 
-# The early sign-off run and the equivalence check take the placed levels
+# CI runs both levels through detailed routing and writes the routed DEF and
+# netlist; the GDS, the views' typical corner and the pictures follow outside it
+layout-place: slice-place top-place top-congestion
+layout-route: slice-final slice-views top-final
+layout-final: layout-route slice-gds top-gds layout-pictures
+LAYOUT_GOAL ?= layout-route
+
+# The early sign-off run takes the placed levels, the equivalence check the routed netlists
 EARLY_INPUT_hdr_slice := $(SLICE_DIR)/3_place.def
 EARLY_INPUT_hdrcache := $(TOP_DIR)/3_place.def
-LAST_NETLIST_hdr_slice := $(SLICE_DIR)/3_place.v
-LAST_NETLIST_hdrcache := $(TOP_DIR)/3_place.v
+LAST_NETLIST_hdr_slice := $(SLICE_DIR)/final.v
+LAST_NETLIST_hdrcache := $(TOP_DIR)/final.v
+
+# Stages shared by both levels, each from the database of the one before
+define level_stages
+$(1)/2_2_scan.odb: $(1)/2_1_floorplan.odb flow/swap_scan.tcl flow/scan.tcl
+	$$(call flow_stage,$(1)/logs/2_2_scan.log,flow/swap_scan.tcl,$(2))
+
+$(1)/5_1_groute.odb: $(1)/4_cts.odb flow/groute.tcl
+	$$(call flow_stage,$(1)/logs/5_1_groute.log,flow/groute.tcl,$(2))
+
+$(1)/5_2_route.odb: $(1)/5_1_groute.odb flow/droute.tcl
+	$$(call flow_stage,$(1)/logs/5_2_route.log,flow/droute.tcl,$(2))
+
+$(1)/final.odb $(1)/final.def $(1)/final.v &: $(1)/5_2_route.odb flow/finish.tcl
+	$$(call flow_stage,$(1)/logs/6_final.log,flow/finish.tcl,$(2))
+
+$(1)/final.gds: $(1)/final.def flow/gds.py
+	@echo "layout: $(2) gds"
+	@QT_QPA_PLATFORM=offscreen $$(KLAYOUT) -zz -r flow/gds.py -rd level=$(2) -rd def=$(1)/final.def \
+		-rd out=$$@ > $(1)/logs/7_gds.log 2>&1 || { tail -n 30 $(1)/logs/7_gds.log; exit 1; }
+	@tail -n 3 $(1)/logs/7_gds.log
+endef
+$(eval $(call level_stages,$(SLICE_DIR),hdr_slice))
+$(eval $(call level_stages,$(TOP_DIR),hdrcache))
 
 # Slice
 $(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_DIR)/synth/synth.v flow/hdr_slice/floorplan.tcl $(SLICE_FLOW)
 	$(call flow_stage,$(SLICE_DIR)/logs/2_1_floorplan.log,flow/hdr_slice/floorplan.tcl,hdr_slice)
-
-$(SLICE_DIR)/2_2_scan.odb: $(SLICE_DIR)/2_1_floorplan.odb flow/swap_scan.tcl
-	$(call flow_stage,$(SLICE_DIR)/logs/2_2_scan.log,flow/swap_scan.tcl,hdr_slice)
 
 $(SLICE_DIR)/2_3_pdn.odb: $(SLICE_DIR)/2_2_scan.odb flow/hdr_slice/pdn.tcl
 	$(call flow_stage,$(SLICE_DIR)/logs/2_3_pdn.log,flow/hdr_slice/pdn.tcl,hdr_slice)
@@ -47,20 +85,20 @@ $(SLICE_DIR)/2_3_pdn.odb: $(SLICE_DIR)/2_2_scan.odb flow/hdr_slice/pdn.tcl
 $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v &: $(SLICE_DIR)/2_3_pdn.odb flow/hdr_slice/place.tcl
 	$(call flow_stage,$(SLICE_DIR)/logs/3_place.log,flow/hdr_slice/place.tcl,hdr_slice)
 
-# Each corner's view in a session of its own, so that the fast view keeps the
-# fast clock-to-output
-$(SLICE_DIR)/views/hdr_slice.lef $(SLICE_DIR)/views/hdr_slice_slow.lib &: $(SLICE_DIR)/3_place.odb flow/hdr_slice/views.tcl
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/hdr_slice/clock.tcl
+	$(call flow_stage,$(SLICE_DIR)/logs/4_cts.log,flow/hdr_slice/clock.tcl,hdr_slice)
+
+# Views of the routed slice, each corner in a session of its own, so that the
+# fast view keeps the fast clock-to-output
+$(SLICE_DIR)/views/hdr_slice.lef $(SLICE_DIR)/views/hdr_slice_slow.lib &: $(SLICE_DIR)/final.odb flow/hdr_slice/views.tcl
 	$(call flow_stage,$(SLICE_DIR)/logs/views_slow.log,flow/hdr_slice/views.tcl,hdr_slice,CORNER=slow)
 
-$(SLICE_DIR)/views/hdr_slice_%.lib: $(SLICE_DIR)/3_place.odb flow/hdr_slice/views.tcl
+$(SLICE_DIR)/views/hdr_slice_%.lib: $(SLICE_DIR)/final.odb flow/hdr_slice/views.tcl
 	$(call flow_stage,$(SLICE_DIR)/logs/views_$*.log,flow/hdr_slice/views.tcl,hdr_slice,CORNER=$*)
 
 # Top
 $(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/synth/synth.v $(SLICE_VIEWS) flow/hdrcache/floorplan.tcl $(TOP_FLOW)
 	$(call flow_stage,$(TOP_DIR)/logs/2_1_floorplan.log,flow/hdrcache/floorplan.tcl,hdrcache)
-
-$(TOP_DIR)/2_2_scan.odb: $(TOP_DIR)/2_1_floorplan.odb flow/swap_scan.tcl
-	$(call flow_stage,$(TOP_DIR)/logs/2_2_scan.log,flow/swap_scan.tcl,hdrcache)
 
 $(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_2_scan.odb flow/hdrcache/pdn.tcl
 	$(call flow_stage,$(TOP_DIR)/logs/2_3_pdn.log,flow/hdrcache/pdn.tcl,hdrcache)
@@ -68,17 +106,25 @@ $(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_2_scan.odb flow/hdrcache/pdn.tcl
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v &: $(TOP_DIR)/2_3_pdn.odb flow/hdrcache/place.tcl
 	$(call flow_stage,$(TOP_DIR)/logs/3_place.log,flow/hdrcache/place.tcl,hdrcache)
 
-$(TOP_DIR)/reports/4_1_groute.south_band.rpt: $(TOP_DIR)/3_place.odb flow/hdrcache/congestion.tcl
-	$(call flow_stage,$(TOP_DIR)/logs/4_1_groute.log,flow/hdrcache/congestion.tcl,hdrcache)
+$(TOP_DIR)/reports/3_4_congestion.south_band.rpt: $(TOP_DIR)/3_place.odb flow/hdrcache/congestion.tcl
+	$(call flow_stage,$(TOP_DIR)/logs/3_4_congestion.log,flow/hdrcache/congestion.tcl,hdrcache)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/hdrcache/clock.tcl
+	$(call flow_stage,$(TOP_DIR)/logs/4_cts.log,flow/hdrcache/clock.tcl,hdrcache)
 
 # Floorplan and scan targets of the placed levels
 layout-check: $(SLICE_DIR)/3_place.def $(TOP_DIR)/3_place.def
 	LEVEL=hdr_slice $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 	LEVEL=hdrcache $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
-# Pictures of the placed levels, drawn from DEF
+# Pictures of the placed and routed levels, drawn from DEF
 doc/images/%_placed.png: build/%/3_place.def flow/picture.tcl
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF=$< IMAGE=$@ $(OPENROAD) -exit -no_splash flow/picture.tcl
 
-layout-pictures: doc/images/hdr_slice_placed.png doc/images/hdrcache_placed.png
+doc/images/%_routed.png: build/%/final.def flow/picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LEVEL=$* DEF=$< IMAGE=$@ PIXELS=600 $(OPENROAD) -exit -no_splash flow/picture.tcl
+
+layout-pictures: doc/images/hdr_slice_placed.png doc/images/hdrcache_placed.png \
+	doc/images/hdr_slice_routed.png doc/images/hdrcache_routed.png

@@ -16,9 +16,13 @@ if {$level eq "hdrcache"} {
 }
 read_def $def_file
 
-# Draw the whole die at about 800 pixels across
+# Draw the whole die at about 800 pixels across, or the width given
+set pixels 800
+if {[info exists ::env(PIXELS)]} {
+  set pixels $::env(PIXELS)
+}
 set die [[ord::get_db_block] getDieArea]
 set width_um [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set resolution [expr {$width_um / 800.0}]
+set resolution [expr {$width_um / double($pixels)}]
 save_image -resolution $resolution $image
 puts "Wrote $image"

@@ -45,6 +45,44 @@ proc swap_scan_flops {scan_enable} {
   return $swapped
 }
 
+# Move the scan enable of every clock gate that synthesis tied low onto
+# scan_en, so that shift clocks every register. Tie cells left without a load
+# are removed.
+proc connect_gate_enables {scan_enable} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable] getNet]
+  set moved 0
+  set tie_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq "NULL" || $net eq $enable_net} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
+      continue
+    }
+    $pin disconnect
+    $pin connect $enable_net
+    lappend tie_nets $net
+    incr moved
+  }
+  foreach net [lsort -unique $tie_nets] {
+    remove_dead_net $net
+  }
+  puts "Scan enable: $moved clock gates moved from tie cells to $scan_enable"
+  return $moved
+}
+
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {

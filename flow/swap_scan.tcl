@@ -10,6 +10,9 @@ open_stage 2_1_floorplan
 # Swap in the scan twins and tie SE to scan_en
 swap_scan_flops scan_en
 
+# Let shift open the clock gates that synthesis inferred
+connect_gate_enables scan_en
+
 # Join the new cells to the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -9,6 +9,9 @@ if {[info exists ::env(BUILD_ROOT)]} {
 }
 set build_dir $build_root/$level
 set def_file $build_dir/3_place.def
+if {[file exists $build_dir/final.def]} {
+  set def_file $build_dir/final.def
+}
 if {[info exists ::env(DEF)]} {
   set def_file [file normalize $::env(DEF)]
 }
@@ -99,7 +102,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$master getName]
-  if {![string match TAPCELL* $name]} {
+  if {![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / ($units * $units)}]
   }
   if {[regexp {^(DFF|DHL|DLL)} $name]} {
@@ -413,6 +416,31 @@ if {[lindex $enabled 0] != [llength $scan_flops]} {
   fail "scan_en reaches [lindex $enabled 0] of [llength $scan_flops] scan flip-flops, [lindex $enabled 1] inverted"
 } else {
   pass "scan_en reaches every scan flip-flop"
+}
+
+# No clock gate keeps its scan enable tied low, or shift would stop its registers
+set gates 0
+set gates_on_tie 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL"} {
+    incr gates_on_tie
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      incr gates_on_tie
+    }
+  }
+}
+if {$gates_on_tie > 0} {
+  fail "$gates_on_tie of $gates clock gates have their scan enable tied or open"
+} else {
+  pass "no clock gate of $gates has its scan enable tied"
 }
 
 set on_chain [dict create]

@@ -7,9 +7,11 @@ source $flow_dir/scan.tcl
 
 open_stage 2_3_pdn
 
-# Place globally by timing, with a site of padding each side of every cell
+# Place globally by timing, with a site of padding each side of every cell.
+# The placer's own buffering is left out, because it spaces repeaters for the
+# platform's mean wire and would undo the repeater choice below.
 set_placement_padding -global -left 1 -right 1
-global_placement -timing_driven -density 0.70
+global_placement -timing_driven -density 0.70 -keep_resize_below_overflow 0
 save_stage 3_1_global
 
 # Stitch the chains from the west scan_in pins to the east scan_out pins
@@ -20,23 +22,18 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 stitch_scan_chains $chains
 save_stage 3_2_stitch
 
-# Repair slew, load and fanout. The scan ports are let go of their case
-# analysis meanwhile, or scan_en would keep all its loads on one driver.
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 $test_ports
+# Route long nets high and repair slew, load and fanout with strong repeaters
+route_long_nets
+repair_nets
 
 # Repair setup, keeping the figures from before so that long RTL paths stay in view
 report_stage_timing 3_3_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$setup_repair_options
 
 # Legalize, then mend the slews that the setup repair and the moves left
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-estimate_parasitics -placement
-repair_design
+repair_nets
 detailed_placement
 check_placement
 

@@ -12,15 +12,27 @@ file mkdir $view_dir
 # count the driver into every arc and the top would read hold too optimistically
 set ::env(SDC_NO_DRIVERS) 1
 
-# Load the placed slice with this corner's Liberty alone
+# Load the routed slice with this corner's Liberty alone, so that the fast
+# view keeps the fast clock-to-output
+set stage final
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+}
 read_timing_libraries $corner
-read_db $block_dir/3_place.odb
-read_constraints
+read_db $block_dir/$stage.odb
+read_constraints_after_tree
 set_layers
-estimate_parasitics -placement
+
+# Extract the routed wires; an earlier stage is estimated from its placement
+if {[string match final* $stage] || [string match 5_2* $stage]} {
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name hdr_slice_$corner -cell_name hdr_slice $view_dir/hdr_slice_$corner.lib
-puts "Wrote $view_dir/hdr_slice_$corner.lib"
+puts "Wrote $view_dir/hdr_slice_$corner.lib from $stage"
 
 # Write the abstract once, with the slow view
 if {$corner eq "slow"} {

@@ -6,13 +6,14 @@ source $flow_dir/common.tcl
 
 open_stage 3_place
 
-# Route globally, keeping the result even where it overflows
+# Route globally, keeping the result even where it overflows. This route
+# only measures the band; the database is not kept.
 set report_dir $block_dir/reports
-set guide_file $block_dir/4_1_groute.guide
-file delete -force $report_dir/4_1_groute.congestion.rpt
+set guide_file $block_dir/3_4_congestion.guide
+file delete -force $report_dir/3_4_congestion.rpt
+set_global_routing_layer_adjustment M2-$top_routing_layer $routing_adjustment
 global_route -allow_congestion -congestion_iterations 30 \
-  -congestion_report_file $report_dir/4_1_groute.congestion.rpt -guide_file $guide_file
-save_stage 4_1_groute
+  -congestion_report_file $report_dir/3_4_congestion.rpt -guide_file $guide_file
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -99,7 +100,7 @@ while {[gets $guides line] >= 0} {
 close $guides
 
 # Report demand against free tracks at each cut
-set out [open $report_dir/4_1_groute.south_band.rpt w]
+set out [open $report_dir/3_4_congestion.south_band.rpt w]
 set header [format "%8s" "x_um"]
 foreach layer_name $layers {
   append header [format "  %17s" "$layer_name nets/free"]
@@ -136,7 +137,7 @@ set first_slice_x [lindex [lsort -integer [lmap box $slice_boxes {$box xMin}]] 0
 set slice_top [[lindex $slice_boxes 0] yMax]
 set regions [dict create {south band} 0 {north band} 0 {west end} 0 {channels and slice edges} 0]
 # The router writes no report where nothing overflows
-set marker_file $report_dir/4_1_groute.congestion.rpt
+set marker_file $report_dir/3_4_congestion.rpt
 if {![file exists $marker_file]} {
   close [open $marker_file w]
 }
@@ -163,4 +164,4 @@ dict for {region count} $regions {
   puts $out [format "  %-26s %d" $region $count]
 }
 close $out
-puts [exec cat $report_dir/4_1_groute.south_band.rpt]
+puts [exec cat $report_dir/3_4_congestion.south_band.rpt]

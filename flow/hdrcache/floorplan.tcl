@@ -96,10 +96,11 @@ for {set j 0} {$j < 4} {incr j} {
   place_pin_row $write_port south M3 [expr {$write_x + 2.0}] [expr {$write_x + $slice_width - 2.0}]
 }
 
-# West edge: test ports low, the clock, resets and clock phase where the
-# south band's clock trunk starts, the AXI4-Lite port above
+# West edge: test ports low, resets and clock phase in the band, the clock
+# at the height of the trunk under the slices, the AXI4-Lite port above
 place_pin_row [port_bits {scan_in scan_out scan_en test_mode}] west M4 5.0 25.0
-place_pin_row [port_bits {clk axi_clken rst_n axi_rst_n}] west M4 [expr {$slice_y / 2.0 - 2.0}] [expr {$slice_y / 2.0 + 2.0}]
+place_pin_row [port_bits {axi_clken rst_n axi_rst_n}] west M4 [expr {$slice_y / 2.0 - 2.0}] [expr {$slice_y / 2.0 + 2.0}]
+place_pin_row clk west M4 [expr {$slice_y - $trunk_offset - 0.2}] [expr {$slice_y - $trunk_offset + 0.2}]
 set axi_ports {}
 foreach port [get_ports s_axi_*] {
   lappend axi_ports [regsub {\[\d+\]$} [get_full_name $port] {}]

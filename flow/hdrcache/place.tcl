@@ -7,9 +7,16 @@ source $flow_dir/scan.tcl
 
 open_stage 2_3_pdn
 
-# Place globally by timing, with a site of padding each side of every cell
+# Place globally by timing, with a site of padding each side of every cell.
+# The placer's repeaters, spaced about 45 um apart for the platform's mean
+# wire, are taken out again once the cells stand, and the repair below puts
+# strong ones in for the layers that the long nets get.
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -density 0.60
+set placer_buffers [get_cells -quiet rebuffer*]
+if {[llength $placer_buffers] > 0} {
+  remove_buffers $placer_buffers
+}
 save_stage 3_1_global
 
 # Stitch the chains. Chains 0 to 3 run through the slices from the west, as
@@ -26,23 +33,18 @@ for {set k 4} {$k < $scan_chains} {incr k} {
 stitch_scan_chains $chains 20.0
 save_stage 3_2_stitch
 
-# Repair slew, load and fanout. The scan ports are let go of their case
-# analysis meanwhile, or scan_en would keep all its loads on one driver.
-set test_ports [get_ports {scan_en test_mode}]
-unset_case_analysis $test_ports
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 $test_ports
+# Route long nets high and repair slew, load and fanout with strong repeaters
+route_long_nets
+repair_nets
 
 # Repair setup, keeping the figures from before so that long RTL paths stay in view
 report_stage_timing 3_3_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$setup_repair_options
 
 # Legalize, then mend the slews that the setup repair and the moves left
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-estimate_parasitics -placement
-repair_design
+repair_nets
 detailed_placement
 check_placement
 

@@ -1,6 +1,8 @@
 # Top layout settings
 
+# Floorplan
 set top_routing_layer M7
+set clock_bottom_layer M6
 set macro_halo 1.0
 set west_end 45.0
 set channel 10.0
@@ -9,3 +11,36 @@ set north_band 13.0
 set south_band 77.0
 set scan_chains 8
 set aspect_goal 6.5
+
+# Long nets and the layers that repeaters are spaced for. Crossbar hops of
+# 250 um and more go on M6 and M7, the rest of the long nets on M4 and above.
+set long_net_layers {{250 M6-M7} {100 M4-M7}}
+set repeater_layers {M6 M7}
+
+# Setup repair only sizes cells and swaps pins and flavours. The top's misses
+# are crossbar paths that need new register stages, and the full repair put
+# about 30,000 buffers on them, for a worse slack than sizing alone reaches.
+set setup_repair_options {-sequence {size swap vt_swap}}
+
+# Clock trunk: SLVT repeaters on a wide, spaced wire, one width step up in
+# the width table of M6 and M7 with double spacing, 3 um under the slices
+set trunk_offset 3.0
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_pitch 200.0
+set trunk_layer M6
+set trunk_width 0.16
+set trunk_spacing 0.064
+
+# Subtrees below the trunk's leaves and clock gates
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_skew_goal 30
+
+# Hold is repaired to 10 ps, so that B0's 5 ps more uncertainty finds slack
+set hold_margin 10
+
+# Global routing keeps the platform's reserve of a quarter of each layer
+set routing_adjustment 0.25
+
+# Setup margin of the repair on global routes, for what extraction adds
+set route_setup_margin 15

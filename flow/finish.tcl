@@ -1,0 +1,24 @@
+# Routed views and final timing
+
+set level $::env(LEVEL)
+set flow_dir [file normalize [file dirname [info script]]]
+source $flow_dir/common.tcl
+source $flow_dir/tree.tcl
+
+open_stage 5_2_route {slow fast}
+read_constraints_after_tree
+
+# Write the routed layout before extraction, which drops the router's patches
+set report_dir $block_dir/reports
+check_placement
+report_utilization $report_dir/6_final.util.rpt
+save_stage final
+write_def $block_dir/final.def
+write_verilog -remove_cells {TAPCELL_* FILLER* DECAP*} $block_dir/final.v
+
+# Time the extracted layout at both corners
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $block_dir/final.spef
+report_stage_timing 6_final
+report_tree $report_dir/6_final.clock.rpt
