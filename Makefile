@@ -35,7 +35,7 @@ endef
 FORCE:
 
 .PHONY: all lint sim model synth synth-slice synth-top eq eq-slice eq-top \
-	signoff-early signoff-early-slice signoff-early-top signoff signoff-slice signoff-top \
+	signoff-early signoff-early-slice signoff-early-top signoff signoff-slice signoff-top power-sources \
 	ci ci-checks clean
 
 all: synth eq
@@ -131,13 +131,18 @@ signoff-early-slice: $(EARLY_INPUT_hdr_slice)
 signoff-early-top: $(EARLY_INPUT_hdrcache)
 	$(SIGNOFF) signoff/hdrcache.toml --early $< --out $(BUILD)/signoff/hdrcache.early
 
-# Whole sign-off, the slice before the top
-LAYOUT_GOAL ?= layout-place
+# Feed points for static IR drop, from the top's power grid. The files are
+# committed, because the sign-off configuration includes them.
+power-sources: signoff/hdr_slice.power.toml signoff/hdrcache.power.toml
 
-signoff: signoff-slice signoff-top
+signoff/%.power.toml: $(TOP_DIR)/3_place.def scripts/power_sources.tcl
+	LEVEL=$* DEF=$< OUT=$@ $(OPENROAD) -exit -no_splash scripts/power_sources.tcl
 
-signoff-slice:
-	$(MAKE) $(LAYOUT_GOAL)
+# Whole sign-off of every level from GDS, the slice before the top, then the
+# project's own checks on the routed levels
+signoff: signoff-slice signoff-top checks
+
+signoff-slice: layout-final power-sources
 	$(SIGNOFF) signoff/hdr_slice.toml --out $(BUILD)/signoff/hdr_slice
 
 signoff-top: signoff-slice

@@ -1,6 +1,7 @@
 # Project checks of the targets that sign-off does not measure
 
 CHECK_PYTHON ?= python3
+CHECK_TCL ?= tclsh
 CHECK_OUT := build/checks
 CHECK_LEVELS := hdr_slice hdrcache
 CHECK_SIGNOFF := build/signoff
@@ -19,9 +20,11 @@ CHECK_LIBS_hdr_slice :=
 CHECK_LIBS_hdrcache := --lib SS=build/hdr_slice/views/hdr_slice_slow.lib --lib FF=build/hdr_slice/views/hdr_slice_fast.lib
 cell_options = $(foreach file,$(CHECK_CELL_LEFS),--lef $(file)) --block hdr_slice
 
-# Layout of each level: the routed DEF once there is one, else the placed one
+# Layout and netlist of each level: the routed one once there is one, else the placed one
 CHECK_LAYOUT_hdr_slice ?= $(firstword $(wildcard build/hdr_slice/final.def) build/hdr_slice/3_place.def)
 CHECK_LAYOUT_hdrcache ?= $(firstword $(wildcard build/hdrcache/final.def) build/hdrcache/3_place.def)
+CHECK_NETLIST_hdr_slice ?= $(firstword $(wildcard build/hdr_slice/final.v) build/hdr_slice/3_place.v)
+CHECK_NETLIST_hdrcache ?= $(firstword $(wildcard build/hdrcache/final.v) build/hdrcache/3_place.v)
 
 # Routed A0 levels as sign-off read them, with its parasitics and final netlists
 CHECK_ROUTED_hdr_slice ?= build/hdr_slice/final.def
@@ -42,15 +45,16 @@ endef
 .PHONY: checks checks-layout checks-routed checks-bad \
 	$(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-hold-buffers-$(level) check-b0-exposure-$(level)) \
 	check-clock-tree flat-timing check-ir-share four-state-rtl four-state-synth four-state-layout \
+	scan-shift $(addprefix scan-shift-,$(CHECK_LEVELS)) \
 	check-slvt-bad check-hold-buffers-bad check-b0-exposure-bad check-clock-tree-bad flat-timing-bad \
-	check-ir-share-bad four-state-bad
+	check-ir-share-bad four-state-bad scan-shift-bad
 
 checks: checks-layout checks-routed
 checks-layout: $(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-hold-buffers-$(level)) \
-	four-state-rtl four-state-synth four-state-layout
+	four-state-rtl four-state-synth four-state-layout scan-shift
 checks-routed: $(foreach level,$(CHECK_LEVELS),check-b0-exposure-$(level)) check-clock-tree flat-timing check-ir-share
 checks-bad: check-slvt-bad check-hold-buffers-bad check-b0-exposure-bad check-clock-tree-bad flat-timing-bad \
-	check-ir-share-bad four-state-bad
+	check-ir-share-bad four-state-bad scan-shift-bad
 
 # SLVT share and hold buffers of each level
 $(addprefix check-slvt-,$(CHECK_LEVELS)): check-slvt-%:
@@ -85,10 +89,14 @@ check-ir-share:
 # Four-state simulation of the RTL and of both levels' netlists
 CHECK_NETLIST_MODELS := --kit-models --model rtl/macro/fakeram7_64x256.sv
 
+# The design description may leave out the models of the SRAM and the clock-gate cell that the RTL
+# instantiates, so every model in rtl/macro that it does not list is added.
+CHECK_RTL_MODELS := $(foreach model,$(filter-out $(DESIGN_RTL),$(wildcard rtl/macro/*.sv)),--model $(model))
+
 four-state-rtl:
 	$(call need,$(DESIGN_RTL),design.json)
 	$(CHECK_PYTHON) scripts/four_state_sim --label rtl --sim '$(CHECK_SIM)' --work $(CHECK_OUT)/four_state/rtl \
-		$(DESIGN_RTL)
+		$(CHECK_RTL_MODELS) $(DESIGN_RTL)
 
 four-state-synth:
 	$(CHECK_PYTHON) scripts/four_state_sim --label synth --sim '$(CHECK_SIM)' --work $(CHECK_OUT)/four_state/synth \
@@ -96,7 +104,20 @@ four-state-synth:
 
 four-state-layout:
 	$(CHECK_PYTHON) scripts/four_state_sim --label layout --sim '$(CHECK_SIM)' --work $(CHECK_OUT)/four_state/layout \
-		$(CHECK_NETLIST_MODELS) $(LAST_NETLIST_hdrcache) $(LAST_NETLIST_hdr_slice)
+		$(CHECK_NETLIST_MODELS) $(CHECK_NETLIST_hdrcache) $(CHECK_NETLIST_hdr_slice)
+
+# Scan shift of each level's netlist. The top takes the slice's netlist for its eight slices, so its
+# chains 0 to 3 run through them.
+CHECK_SCAN = $(CHECK_TCL) scripts/scan_shift_sim --kit-models --models rtl/macro/fakeram7_64x256.sv --sim '$(CHECK_SIM)'
+
+scan-shift: $(addprefix scan-shift-,$(CHECK_LEVELS))
+
+scan-shift-hdr_slice:
+	$(CHECK_SCAN) --top hdr_slice --netlist $(CHECK_NETLIST_hdr_slice) --work $(CHECK_OUT)/scan_shift/hdr_slice
+
+scan-shift-hdrcache:
+	$(CHECK_SCAN) --top hdrcache --netlist $(CHECK_NETLIST_hdrcache) --netlist $(CHECK_NETLIST_hdr_slice) \
+		--work $(CHECK_OUT)/scan_shift/hdrcache
 
 # Bad inputs, each of which its check must fail
 $(CHECK_OUT)/cases:
@@ -137,3 +158,8 @@ four-state-bad: | $(CHECK_OUT)/cases
 	$(CHECK_PYTHON) tests/cases/unreset_top.py rtl/top/hdrcache.sv $(CHECK_OUT)/cases/unreset_top.sv
 	$(call expect_failure,$(CHECK_PYTHON) scripts/four_state_sim --label unreset --sim '$(CHECK_SIM)' \
 		--work $(CHECK_OUT)/cases/four_state $(CHECK_OUT)/cases/unreset_top.sv,[0-9]+ unknown values)
+
+scan-shift-bad: | $(CHECK_OUT)/cases
+	$(CHECK_PYTHON) tests/cases/cut_chain.py $(CHECK_NETLIST_hdr_slice) $(CHECK_OUT)/cases/cut_chain_slice.v
+	$(call expect_failure,$(CHECK_SCAN) --top hdr_slice --netlist $(CHECK_OUT)/cases/cut_chain_slice.v \
+		--work $(CHECK_OUT)/cases/cut_chain,[0-9]+ of 4 chains did not shift)

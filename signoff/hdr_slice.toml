@@ -1,4 +1,4 @@
-include = "signoff/hdr_slice.limits.toml"
+include = ["signoff/hdr_slice.limits.toml", "signoff/hdr_slice.power.toml"]
 design = "designs/hdr_slice.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/hdrcache.limits.toml"
+include = ["signoff/hdrcache.limits.toml", "signoff/hdrcache.power.toml"]
 design = "design.json"
 
 [files]
