@@ -34,8 +34,11 @@ if {[string match final* $stage] || [string match 5_2* $stage]} {
 write_timing_model -library_name hdr_slice_$corner -cell_name hdr_slice $view_dir/hdr_slice_$corner.lib
 puts "Wrote $view_dir/hdr_slice_$corner.lib from $stage"
 
-# Write the abstract once, with the slow view
+# Write the abstract once, with the slow view. Shapes near the edges are
+# kept, because an abstract that closes every used layer over the whole
+# outline also closes the north pins, and the top's router then finds no
+# way into them.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/hdr_slice.lef
+  write_abstract_lef -edge_detail 2.0 $view_dir/hdr_slice.lef
   puts "Wrote $view_dir/hdr_slice.lef"
 }
