@@ -36,7 +36,7 @@ FORCE:
 
 .PHONY: all lint sim model synth synth-slice synth-top eq eq-slice eq-top \
 	signoff-early signoff-early-slice signoff-early-top signoff signoff-slice signoff-top power-sources \
-	ci ci-checks clean
+	ci ci-checks signoff-routed signoff-routed-slice signoff-routed-top clean
 
 all: synth eq
 
@@ -148,22 +148,40 @@ signoff-slice: layout-final power-sources
 signoff-top: signoff-slice
 	$(SIGNOFF) signoff/hdrcache.toml --out $(BUILD)/signoff/hdrcache
 
-# Continuous integration: every step runs, and any failure fails the whole
+# Routed levels in CI: placement, macros, supplies, routing and slack by the
+# sign-off command, on each level that the layout routed
+ROUTED_CHECKS := placement,macros,grid,routing,constrained,exceptions,parasitics,slack
+
+signoff-routed: signoff-routed-slice $(if $(filter cts,$(TOP_REACH)),,signoff-routed-top)
+
+signoff-routed-slice: $(SLICE_DIR)/final.def
+	$(SIGNOFF) signoff/hdr_slice.toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff/hdr_slice.routed
+
+signoff-routed-top: $(TOP_DIR)/final.def
+	$(SIGNOFF) signoff/hdrcache.toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff/hdrcache.routed
+
+# Continuous integration. The bench, its mutants and the lock run beside the
+# build chain, and every step of the chain runs even after one fails.
 CHECK_GOAL ?= layout-check
-CI_STEPS := ci-checks synth $(LAYOUT_GOAL) signoff-early eq $(CHECK_GOAL)
+CI_STEPS := synth $(LAYOUT_GOAL) signoff-early signoff-routed eq $(CHECK_GOAL) checks-bad checks-layout
 
 ci:
-	@failed=""; \
+	@mkdir -p $(BUILD)/ci
+	@echo "ci: bench, mutants and lock, in $(BUILD)/ci/ci-checks.log"
+	@$(MAKE) --no-print-directory ci-checks > $(BUILD)/ci/ci-checks.log 2>&1 & checks=$$!; \
+	failed=""; \
 	for step in $(CI_STEPS); do \
 		echo "ci: $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
+	wait $$checks || failed="$$failed ci-checks"; \
+	echo "ci: ci-checks"; cat $(BUILD)/ci/ci-checks.log; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: passed"
 
 ci-checks:
 	$(SIGNOFF) signoff/hdr_slice.toml --only lock,design,bench --out $(BUILD)/signoff/hdr_slice.ci
-	$(SIGNOFF) signoff/hdrcache.toml --only lock,design,bench --out $(BUILD)/signoff/hdrcache.ci
+	$(SIGNOFF) signoff/hdrcache.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/hdrcache.ci
 
 clean:
 	rm -rf $(BUILD)/*

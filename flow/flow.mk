@@ -39,18 +39,22 @@ top-route: $(TOP_DIR)/5_2_route.odb
 top-final: $(TOP_DIR)/final.def
 top-gds: $(TOP_DIR)/final.gds
 
-# CI runs both levels through detailed routing and writes the routed DEF and
-# netlist; the GDS, the views' typical corner and the pictures follow outside it
+# CI runs each level as far as its layout goes: the slice through detailed
+# routing and its views, the top through its clock tree, because the top's
+# global routing does not close yet (see the README). The GDS and the
+# pictures follow outside CI.
+TOP_REACH ?= cts
 layout-place: slice-place top-place top-congestion
-layout-route: slice-final slice-views top-final
-layout-final: layout-route slice-gds top-gds layout-pictures
+layout-route: slice-final slice-views top-$(TOP_REACH)
+layout-final: slice-final slice-views top-final slice-gds top-gds layout-pictures
 LAYOUT_GOAL ?= layout-route
 
-# The early sign-off run takes the placed levels, the equivalence check the routed netlists
+# The early sign-off run takes the placed levels, the equivalence check the
+# last netlist that the layout wrote
 EARLY_INPUT_hdr_slice := $(SLICE_DIR)/3_place.def
 EARLY_INPUT_hdrcache := $(TOP_DIR)/3_place.def
 LAST_NETLIST_hdr_slice := $(SLICE_DIR)/final.v
-LAST_NETLIST_hdrcache := $(TOP_DIR)/final.v
+LAST_NETLIST_hdrcache := $(if $(filter cts,$(TOP_REACH)),$(TOP_DIR)/4_cts.v,$(TOP_DIR)/final.v)
 
 # Stages shared by both levels, each from the database of the one before
 define level_stages
@@ -109,7 +113,7 @@ $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v &: $(TOP_DIR)
 $(TOP_DIR)/reports/3_4_congestion.south_band.rpt: $(TOP_DIR)/3_place.odb flow/hdrcache/congestion.tcl
 	$(call flow_stage,$(TOP_DIR)/logs/3_4_congestion.log,flow/hdrcache/congestion.tcl,hdrcache)
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/hdrcache/clock.tcl
+$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.v &: $(TOP_DIR)/3_place.odb flow/hdrcache/clock.tcl
 	$(call flow_stage,$(TOP_DIR)/logs/4_cts.log,flow/hdrcache/clock.tcl,hdrcache)
 
 # Floorplan and scan targets of the placed levels

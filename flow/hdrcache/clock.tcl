@@ -164,3 +164,4 @@ estimate_parasitics -placement
 report_stage_timing 4_cts
 report_utilization $block_dir/reports/4_cts.util.rpt
 save_stage 4_cts
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $block_dir/4_cts.v
