@@ -432,6 +432,13 @@ Address         Name    Access Description
 =============== ======= ====== ==========================================================
 
 Counters are 32 bits, wrap, run on ``clk``, and are cleared by a core reset
-and by CLEAR. An event is counted within 16 ``clk`` cycles of the transfer
-that causes it. A slice whose ``slice_enable`` bit is 0 holds its request
-ready low, and finishes what it has accepted. Fills and commits go on.
+and by CLEAR. A REQS or WBACK event is counted within 16 ``clk`` cycles of
+its transfer at the pins. A LINES or DROPS event is counted within 16 ``clk``
+cycles of the moment the slice sends the line or judges the beat, which can
+come later than the beat's transfer at the read port while the slice's fill
+path is held up by bank traffic or backpressure. A counter never counts an
+event before its transfer at the pins, and once the block has had no
+transfer on any port for 32 cycles every counter is exact.
+
+A slice whose ``slice_enable`` bit is 0 holds its request ready low, and
+finishes what it has accepted. Fills and commits go on.
