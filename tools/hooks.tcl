@@ -17,5 +17,12 @@ proc hook_trunk_first_route {first_nets options} {
 proc hook_routed_repair {} {
   repair_routed_timing -hold_margin $::hold_margin \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
-    -design_args [list -slew_margin $::slew_margin -cap_margin 10] -repair_args $::setup_repair_options
+    -design_args [list -slew_margin $::slew_margin -cap_margin 10 -case_ports] -repair_args $::setup_repair_options
 }
+
+# Buffer the nets of ports under case analysis too, such as scan_en, which
+# would else drive every scan flop unbuffered
+proc hook_options_repair_design {} {
+  return [list -case_ports]
+}
+
