@@ -177,13 +177,26 @@ proc repair_nets {} {
   set_dont_use $weak_repeaters
   set_wire_rc -signal -layers $repeater_layers
   estimate_parasitics -placement
-  repair_design -slew_margin $slew_margin -cap_margin 10 -case_ports
+  repair_design -slew_margin $slew_margin -cap_margin 10 {*}[hook_options repair_design]
   unset_dont_use $weak_repeaters
   read_wire_values
   estimate_parasitics -placement
 }
 
 # Tool hooks, read when make names a file of them
+# Extra options that a hook gives to one command, or none
+proc hook_options {command} {
+  if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    if {[info procs hook_options_$command] eq ""} {
+      source $::env(FLOW_HOOKS)
+    }
+    if {[info procs hook_options_$command] ne ""} {
+      return [hook_options_$command]
+    }
+  }
+  return {}
+}
+
 proc run_hook {stage args} {
   if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
     if {[info procs hook_$stage] eq ""} {

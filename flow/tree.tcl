@@ -215,7 +215,8 @@ proc report_slice_clocks {file} {
 # Lay the guides of each trunk leg, a net from one trunk buffer to the next,
 # straight along its height on the trunk layer, with a stack of layers over
 # each pin. The global router leaves the trunk on the lower layers wherever
-# the band is crowded, and the detailed router keeps to these guides.
+# the band is crowded, and the detailed router keeps to these guides. Legs
+# that are wired already get guides over their wires.
 proc guide_trunk {pattern layer_name rule} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -233,8 +234,16 @@ proc guide_trunk {pattern layer_name rule} {
       }
       lappend pins $iterm
     }
+    if {!$trunk_only} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      guide_wire $net
+      incr legs
+      continue
+    }
     set guides [$net getGuides]
-    if {!$trunk_only || [llength $guides] == 0} {
+    if {[llength $guides] == 0} {
       continue
     }
 
@@ -281,10 +290,223 @@ proc guide_trunk {pattern layer_name rule} {
   puts "Clock trunk: $legs legs guided on $layer_name"
 }
 
+# Guides over a net's own wiring, one gcell box for each shape on each of
+# its layers. Global routing leaves pre-wired nets without a route, and
+# estimates read these guides for them instead.
+proc guide_wire {net} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set gcell_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set gcell_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set boxes [dict create]
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    set x_low [expr {[$shape xMin] / $gcell_x * $gcell_x}]
+    set y_low [expr {[$shape yMin] / $gcell_y * $gcell_y}]
+    set x_high [expr {([$shape xMax] / $gcell_x + 1) * $gcell_x}]
+    set y_high [expr {([$shape yMax] / $gcell_y + 1) * $gcell_y}]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set pairs [list [list [$via getBottomLayer] [$via getTopLayer]] [list [$via getTopLayer] [$via getBottomLayer]]]
+    } else {
+      set pairs [list [list [$shape getTechLayer] [$shape getTechLayer]]]
+    }
+    foreach pair $pairs {
+      dict set boxes [list {*}$pair $x_low $y_low $x_high $y_high] 1
+    }
+  }
+  foreach key [dict keys $boxes] {
+    lassign $key layer via_layer x_low y_low x_high y_high
+    set box [odb::Rect]
+    $box init $x_low $y_low $x_high $y_high
+    odb::dbGuide_create $net $layer $via_layer $box 0
+  }
+}
+
 # Guide the level's clock trunk, where it has one
 proc guide_clock_trunk {} {
   global trunk_layer
   if {[info exists trunk_layer]} {
     guide_trunk clock_trunk_* $trunk_layer clock_trunk
   }
+}
+
+# Track of a layer nearest to a coordinate, at least a gap away from it in
+# the given direction (1 up or east, -1 down or west, 0 either way), and
+# outside the given spans
+proc nearest_track {layer coord direction {gap 0} {avoid {}}} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set near {}
+  foreach span $avoid {
+    if {abs([lindex $span 0] - $coord) < 5000 || abs([lindex $span 1] - $coord) < 5000} {
+      lappend near $span
+    }
+  }
+  set best ""
+  foreach track $tracks {
+    if {abs($track - $coord) > 5000} {
+      continue
+    }
+    set distance [expr {$direction == 0 ? abs($track - $coord) : ($track - $coord) * $direction}]
+    if {$distance < $gap || ($best ne "" && $distance >= $best_distance)} {
+      continue
+    }
+    set free 1
+    foreach span $near {
+      if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
+        set free 0
+      }
+    }
+    if {$free} {
+      set best $track
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Points of a via stack from a cell pin up to M5: the via to M2 on the
+# pin's tallest M1 bar, then a jog on each layer toward the cell's middle.
+# The jogs keep every shape over the area minimum of its layer. Pins on the
+# west of a cell take the M2 track above the bar's middle and those on the
+# east the one below, so that abutting cells' stacks do not meet end to end.
+# The M5 riser keeps clear of the given spans.
+proc pin_stack {iterm avoid} {
+  set tech [ord::get_db_tech]
+  set inst [$iterm getInst]
+  set transform [$inst getTransform]
+  set bar ""
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "M1"} {
+        continue
+      }
+      set rect [$box getBox]
+      $transform apply $rect
+      if {$bar eq "" || [$rect dy] > [$bar dy]} {
+        set bar $rect
+      }
+    }
+  }
+  set pin_x [expr {([$bar xMin] + [$bar xMax]) / 2}]
+  set cell [$inst getBBox]
+  set inward [expr {$pin_x < ([$cell xMin] + [$cell xMax]) / 2 ? 1 : -1}]
+  set m2_y [nearest_track [$tech findLayer M2] [expr {([$bar yMin] + [$bar yMax]) / 2}] $inward]
+  set m3_x [nearest_track [$tech findLayer M3] $pin_x $inward 18]
+  set m5_x [nearest_track [$tech findLayer M5] $m3_x $inward 48 $avoid]
+  return [list $pin_x $m2_y $m3_x $m5_x]
+}
+
+# Pre-route the trunk legs, the nets between trunk buffers, as ordinary
+# wiring: a via stack over every pin and one wide span on the trunk layer.
+# Legs that overlap along x take lanes one wide pitch apart, downward from
+# the trunk's height. Wired before global routing, the legs hold their
+# tracks against the crossbars' long wires, which M6 otherwise gives way to.
+proc wire_trunk {pattern layer_name rule_name trunk_y} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set layer [$tech findLayer $layer_name]
+  set m4 [$tech findLayer M4]
+  set m5 [$tech findLayer M5]
+  set rule [$block findNonDefaultRule $rule_name]
+  set vias [lmap name {VIA12 VIA23 VIA34 VIA45 VIA56} {$tech findVia $name}]
+  set lane_pitch [expr {4 * [$layer getPitch]}]
+  set top_y [nearest_track $layer $trunk_y 0]
+
+  # Keep-outs of the M5 straps, widened by the wide-wire spacing and half a
+  # via's width
+  set avoid {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $m5 && ![$box isVia]} {
+          lappend avoid [list [expr {[$box xMin] - 84}] [expr {[$box xMax] + 84}]]
+        }
+      }
+    }
+  }
+
+  # Legs and their stacks. Each riser also keeps the next M5 track on
+  # either side free of the others.
+  set legs {}
+  foreach net [$block getNets] {
+    if {![string match $pattern [$net getName]] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    set trunk_only 1
+    foreach iterm [$net getITerms] {
+      if {![string match $pattern [[$iterm getInst] getName]]} {
+        set trunk_only 0
+      }
+    }
+    if {!$trunk_only} {
+      continue
+    }
+    set stacks {}
+    foreach iterm [$net getITerms] {
+      set stack [pin_stack $iterm $avoid]
+      set riser_x [lindex $stack 3]
+      lappend avoid [list [expr {$riser_x - 96}] [expr {$riser_x + 96}]]
+      lappend stacks $stack
+    }
+    set stacks [lsort -integer -index 3 $stacks]
+    lappend legs [list $net $stacks [lindex $stacks 0 3] [lindex $stacks end 3]]
+  }
+
+  # Lanes by first fit, west to east
+  set lane_ends {}
+  set assigned {}
+  foreach leg [lsort -integer -index 2 $legs] {
+    lassign $leg net stacks west east
+    set lane 0
+    while {$lane < [llength $lane_ends] && [lindex $lane_ends $lane] + 1000 > $west} {
+      incr lane
+    }
+    if {$lane == [llength $lane_ends]} {
+      lappend lane_ends $east
+    } else {
+      lset lane_ends $lane $east
+    }
+    lappend assigned [list $net $stacks [expr {$top_y - $lane * $lane_pitch}]]
+  }
+
+  # Wire each leg: the wide span along its lane, and from each pin's place
+  # on it a stack down to the pin
+  foreach item $assigned {
+    lassign $item net stacks lane_y
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+    set junctions [lmap stack $stacks {$encoder addPoint [lindex $stack 3] $lane_y}]
+    foreach stack $stacks junction $junctions {
+      lassign $stack pin_x m2_y m3_x m5_x
+      set m4_y [nearest_track $m4 $m2_y [expr {$lane_y > $m2_y ? 1 : -1}] 12]
+      $encoder newPath $junction ROUTED
+      $encoder addTechVia [lindex $vias 4]
+      $encoder addPoint $m5_x $m4_y
+      $encoder addTechVia [lindex $vias 3]
+      $encoder addPoint $m3_x $m4_y
+      $encoder addTechVia [lindex $vias 2]
+      $encoder addPoint $m3_x $m2_y
+      $encoder addTechVia [lindex $vias 1]
+      $encoder addPoint $pin_x $m2_y
+      $encoder addTechVia [lindex $vias 0]
+    }
+    $encoder end
+  }
+  puts "Clock trunk: [llength $assigned] legs wired on $layer_name in [llength $lane_ends] lanes"
 }

@@ -14,6 +14,10 @@ set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -density 0.70 -keep_resize_below_overflow 0
 save_stage 3_1_global
 
+# Buffer every port, so that no port pin drives or loads logic inside the
+# slice directly and the top sees one known cell at each pin
+buffer_ports -inputs -outputs
+
 # Stitch the chains from the west scan_in pins to the east scan_out pins
 set chains {}
 for {set k 0} {$k < $scan_chains} {incr k} {

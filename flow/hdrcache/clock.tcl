@@ -122,6 +122,16 @@ if {![run_hook net_layers $trunk_layer-M7 [lmap net $trunk_nets {$net getName}]]
 connect_supplies
 detailed_placement
 set_dont_touch [get_cells clock_trunk_*]
+
+# Lock the trunk buffers and wire the legs between them on the trunk layer
+foreach net $trunk_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setPlacementStatus FIRM
+    }
+  }
+}
+wire_trunk clock_trunk_* $trunk_layer clock_trunk $trunk_y
 save_stage 4_0_trunk
 
 # Subtrees below every clock gate first, then below each leaf of the trunk.
