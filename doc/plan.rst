@@ -484,6 +484,12 @@ extraction misses, SLVT repeaters come next (about 26 ps per 100 um by the same
 estimate, and a few cells against the 25% cap), and then a new split of the
 650 ps once the slices' own trees are measured.
 
+The reservation is not built yet. In the first layout of the top (run 4 in
+``runs/``), the router put the trunk's legs on M2 and M4 wherever M6 was
+taken by the crossbars, each leg took 100 to 180 ps, and the slices' pins saw
+the clock at about 1 ns. The slice's own tree also came to 254 ps at its
+latest register against the 200 ps above.
+
 Power
 -----
 

@@ -49,3 +49,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and chains them from scan_in to scan_out"
+
+# The slice's reset comes synchronized from the top, which bypasses its synchronizers in test mode,
+# so the slice has no logic that test_mode selects. The port keeps the slice's test ports the same as the top's.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no reset synchronizer or clock mux for test mode to bypass; the top does that before the slice's reset pin"

@@ -1,0 +1,20 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner in the
+``func`` mode unless noted. Each row links to its record.
+
+==== ============================ ========== ============= ========== ============ ========= ========== ========== =================
+Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps)    Overflow  DRC        Cells      Record
+==== ============================ ========== ============= ========== ============ ========= ========== ========== =================
+1    hdr_slice synthesis          <71f6995   -235 (est.)   n/a        n/a          n/a       n/a        42,500     01-first-synthesis
+1    hdrcache synthesis           <71f6995   -146 (est.)   n/a        n/a          n/a       n/a        90,928     01-first-synthesis
+2    hdrcache synthesis           71f6995    +110 (est.)   n/a        n/a          n/a       n/a        n/a        02-top-port-registers
+3    hdrcache placement           f16f52c    +17.5         0          n/a          n/a       n/a        127,155    03-crossbar-stages
+4    hdr_slice synthesis          98e5705    -106.5 (est.) n/a        n/a          n/a       n/a        45,323     04-first-full-layout
+4    hdr_slice detailed route     98e5705    +16.2         0          +12.1 (FF)   0         0          62,973     04-first-full-layout
+4    hdrcache synthesis           98e5705    -47.1 (est.)  n/a        n/a          n/a       n/a        91,709     04-first-full-layout
+4    hdrcache placement           98e5705    +45.2         0          n/a          n/a       n/a        122,062    04-first-full-layout
+4    hdrcache clock tree          98e5705    +15.5         0          -123 (SS)    n/a       n/a        n/a        04-first-full-layout
+4    hdrcache global route        98e5705    -352          -284,308   -254 (SS)    failed    n/a        n/a        04-first-full-layout
+==== ============================ ========== ============= ========== ============ ========= ========== ========== =================
