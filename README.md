@@ -28,7 +28,7 @@ on it, and run 6 the build of commit `76ad18a`.
 |---|---|---|---|
 | Setup WNS, slice, all modes and corners | >= 0 | +24.9 ps, sign-off | 6 |
 | Hold WNS, slice, all modes and corners | >= 0 | +11.4 ps, sign-off | 6 |
-| Setup WNS, top, `func`, SS | >= 0 | +45.2 ps placed, +25.7 ps after the tree; not routed | 4, 6 |
+| Setup WNS, top, `func`, SS | >= 0 | +40.0 ps placed, +25.7 ps after the tree; not routed | 6 |
 | Hold WNS, top | >= 0 | -133 ps after the tree, before hold repair; not routed | 6 |
 | SLVT share | <= 25% of cells | 12.7% slice (routed), 7.8% top (placed) | 6, 4 |
 | Hold buffers | < 7% of cell area | 3.05% slice (routed); top not measured | 4 |
