@@ -10,7 +10,9 @@ R1 to R8 come from three independent readings. Findings R9 to R12 come from a
 second reading of the corrected plan. The plan was fixed for every finding.
 
 Each row names the test or run that covers the finding. A row stays open until
-that test or run has passed on the current design.
+that test or run has passed on the current design. R4, R5, R7 and R11 wait for
+the top's routing, which does not close yet, and for the flat timing, clock
+and B0 exposure measurements that follow it.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +35,10 @@ that test or run has passed on the current design.
      - Writes are posted through a one-line buffer in each bank, which drains
        when the bank is not read and is listed in the in-flight table and
        forwarded. A read never waits for a write.
-     - ``slice_lines_per_cycle`` of the sustained workload over these patterns,
-       Murphi pipeline model
-     - open
+     - ``slice_lines_per_cycle`` of run ``test=workload`` over these patterns,
+       the posted-write trace of run ``test=traces,seed=23``, Murphi pipeline
+       model
+     - closed
    * - R2
      - A later request could pass a line walk. Thread 5 has a header at bytes
        0 to 119, and an INSERT of 4 bytes at offset 12 walks lines 0 to 3. A
@@ -45,10 +48,10 @@ that test or run has passed on the current design.
      - serious
      - A walk holds the request slot until its last line has entered S2, and
        the in-flight table is keyed on the line written.
-     - bench case of an INSERT or DELETE followed in the next cycle by a READ
-       and a masked WRITE of a later line of the same thread, Murphi pipeline
-       model
-     - open
+     - runs ``test=hazards,seed=5`` (an INSERT or DELETE followed in the next
+       cycle by a READ and a masked WRITE of a later line of the same thread)
+       and ``test=traces,seed=23``, Murphi pipeline model
+     - closed
    * - R3
      - The tail bytes of the boundary line had no place in the window. With a
        header at bytes 0 to 179 and a tail starting at 20 mod 32, the tail
@@ -60,10 +63,10 @@ that test or run has passed on the current design.
      - A fill delivers at most six lines, up to the boundary line, so 64 bytes
        stay free. The tail bytes stay behind the header, every walk runs to the
        last tail byte, and the splice moves them with the header.
-     - bench commits at all 32 tail alignments after inserts and deletes,
-       among them a six-line fill with 64 bytes of inserts, compared byte for
-       byte with the reference model, Murphi protocol model
-     - open
+     - run ``test=commits,seed=7`` (commits at all 32 tail alignments after
+       inserts and deletes, among them six-line fills with 64 bytes of inserts,
+       compared byte for byte with the reference model), Murphi protocol model
+     - closed
    * - R4
      - Resets, configuration and event pulses crossed the strip in one cycle.
        Slice 7's reset pin lies about 1,200 um from the synchronizer, and
@@ -77,8 +80,8 @@ that test or run has passed on the current design.
        registers its reset at the pin. The budgets are restated as about
        580 ps inside a slice and 528 ps between columns.
      - placed timing at SS at both levels, flat timing across the hierarchy,
-       bench accesses in the first cycle after each reset on slice 0 and
-       slice 7
+       run ``test=reset_core,seed=13`` (accesses in the first cycle after each
+       reset on slice 0 and slice 7)
      - open
    * - R5
      - B0 needed more than 3% of the instances. About 1,050 macro inputs a
@@ -102,9 +105,9 @@ that test or run has passed on the current design.
      - moderate
      - Any write-back port takes any line, which carries its full address.
        Up to four slices are granted each cycle, round-robin.
-     - ``writeback_lines_per_cycle`` with every packet at the same line
-       alignment
-     - open
+     - ``writeback_lines_per_cycle`` of run ``test=workload``, with every
+       packet at the same line alignment
+     - closed
    * - R7
      - The first floorplan did not add up. 45 + 8 x 140 + 7 x 10 is 1,235 um,
        not 1,200, and 70 + 105 + 13 is 188 um, not 185. About 2,200 crossbar
@@ -126,9 +129,10 @@ that test or run has passed on the current design.
      - moderate
      - Every ready output falls at least one cycle before its logic enters
        reset and rises only after the logic has left it.
-     - bench case for each domain that offers a transfer in the cycle of
-       reset assertion and checks that it is not accepted
-     - open
+     - runs ``test=reset_core,seed=13`` and ``test=reset_axi,seed=17``, which
+       offer a transfer in the cycle of reset assertion and check that it is
+       not accepted
+     - closed
    * - R9
      - A commit could be reported complete while one of its lines still
        waited. The slice had no input from the write-back ports, so it could
@@ -141,10 +145,10 @@ that test or run has passed on the current design.
        thread number. The window empties and the COMMIT response leaves only
        when all the thread's lines have been accepted at the pins
        (*Phecda-HdrCache interface*, Commit and COMMIT).
-     - bench case that holds write-back ports not ready during a commit and
-       checks that neither the response nor a STATUS of EMPTY comes before
-       the last line's acceptance, Murphi protocol model
-     - open
+     - run ``test=writeback,seed=11`` (six-line commits with one write-back
+       port held, polled with STATUS, and neither the response nor EMPTY
+       before the last line's acceptance), Murphi protocol model
+     - closed
    * - R10
      - A delete had no slot in which to write its last line. In an ascending
        walk the new line L needs the old line L + 1, so each line is written
@@ -155,10 +159,11 @@ that test or run has passed on the current design.
      - A delete walks downwards, from the line of the last tail byte to the
        edit line, and its residue holds the old bytes of the line above. Each
        slot reads and writes the same line, one line per cycle.
-     - bench cases of a DELETE followed in the next cycle by requests to the
-       same and to other lines of the thread, compared with the reference
-       model, Murphi pipeline model
-     - open
+     - runs ``test=hazards,seed=5`` (a DELETE of 8 bytes at offset 0 in a
+       two-line window, followed at once by an edit and a READ of line 1) and
+       ``test=traces,seed=23``, compared with the reference model, Murphi
+       pipeline model
+     - closed
    * - R11
      - The clock trunk cannot reach the eastern slices within the insertion
        budget. Slice 7's ``clk`` pin is near x = 1,165 um, and at 40 to 50 ps
@@ -184,6 +189,8 @@ that test or run has passed on the current design.
      - The write-back ports carry a byte mask (``pbw{j}_mask``), and only the
        header and tail bytes are written (*Phecda-HdrCache interface*,
        Commit).
-     - bench commits at all 32 alignments against a packet-buffer model that
-       checks the bytes around each packet after every write-back
-     - open
+     - run ``test=commits,seed=7`` (commits at all 32 alignments, and packets
+       from byte 28 of a line grown by two 32-byte inserts), against a
+       packet-buffer model that checks the bytes in front of each packet after
+       every write-back
+     - closed

@@ -598,7 +598,7 @@ module hdrcache_tb;
     // Find the request that this response answers
     if (op == OP_COMMIT) begin
       found = -1;
-      foreach (commit_wait[s][k]) begin
+      for (int k = 0; k < commit_wait[s].size(); k++) begin
         if (found < 0 && commit_wait[s][k].thread == thread && commit_wait[s][k].status == status) begin
           found = k;
         end
@@ -1228,7 +1228,7 @@ module hdrcache_tb;
   endfunction
 
   function automatic commit_record commit_of(int s, int thread);
-    foreach (commit_wait[s][k]) begin
+    for (int k = 0; k < commit_wait[s].size(); k++) begin
       if (int'(commit_wait[s][k].thread) == thread && commit_wait[s][k].commit != null) begin
         return commit_wait[s][k].commit;
       end
@@ -1251,7 +1251,7 @@ module hdrcache_tb;
     int position;
     port = fill_port(s, thread);
     position = 0;
-    foreach (fill_queue[port][k]) begin
+    for (int k = 0; k < fill_queue[port].size(); k++) begin
       if (fill_queue[port][k].slice == s && fill_queue[port][k].thread == thread) begin
         position = k + 1;
       end
