@@ -14,7 +14,10 @@ design = json.load(open("design.json"))
 bench = design["bench"]
 lines = ["+incdir+" + folder for folder in design.get("inc", []) + bench.get("inc", [])]
 lines += ["+define+" + name for name in bench.get("defines", [])]
-lines += design["files"] + bench["files"]
+# The SRAM and clock-gate cell models stand outside the design's file list
+import glob
+models = [path for path in sorted(glob.glob("rtl/macro/*.sv")) if path not in design["files"]]
+lines += models + design["files"] + bench["files"]
 open(work + "/files.f", "w").write("\n".join(lines) + "\n")
 period = design["clocks"][0]["period_ns"]
 with open(work + "/runs.txt", "w") as runs:
