@@ -143,10 +143,10 @@ signoff/%.power.toml: $(TOP_DIR)/3_place.def scripts/power_sources.tcl
 signoff: signoff-slice signoff-top checks
 
 signoff-slice: layout-final power-sources
-	$(SIGNOFF) signoff/hdr_slice.toml --out $(BUILD)/signoff/hdr_slice
+	$(SIGNOFF) signoff/hdr_slice.toml --record --out $(BUILD)/signoff/hdr_slice
 
 signoff-top: signoff-slice
-	$(SIGNOFF) signoff/hdrcache.toml --out $(BUILD)/signoff/hdrcache
+	$(SIGNOFF) signoff/hdrcache.toml --record --out $(BUILD)/signoff/hdrcache
 
 # Routed levels in CI: placement, macros, supplies, routing and slack by the
 # sign-off command, on each level that the layout routed

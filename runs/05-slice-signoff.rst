@@ -4,12 +4,17 @@ First sign-off run of the slice
 A whole sign-off run of ``hdr_slice`` (run 5) read the slice as built in
 run 4 (commit ``98e5705``), with power from the bench's workload and static
 IR drop fed at the 435 points on each rail where the top's M7 straps land on
-the slice's M6 pins. It ran with 4 jobs and took more than 80 minutes.
+the slice's M6 pins. It ran with 4 jobs and took 92 minutes. It ended with SIGNOFF FAIL: 23
+checks passed, and structure, electrical, clocks, ir and record failed.
 
 =============== ======= =====================================================
 Check           Verdict Lines from the report
 =============== ======= =====================================================
-slack           PASS    36 of 36 items, both modes, SS, TT and FF
+slack           PASS    36 of 36 items, both modes, SS, TT and FF;
+                        setup +27.7 ps, hold +8.7 ps
+drc, gatesim    PASS    DRC on 42 of 208 windows; bench on both netlists
+bench, coverage PASS    coverage and mutants through the top's bench, with
+mutants                 three survivors noted
 routing, lvs    PASS    no router violation, no open or short
 equiv, rtl      PASS    compared with scan_en and test_mode at 0
 structure       FAIL    unread input ``test_mode``
@@ -19,9 +24,10 @@ electrical      FAIL    slew/func/SS: 1794 pins over; worst
 clocks          FAIL    port_skew/func/SS/clk: 0.041443 ns (at most
                         0.037035), u_hazard.fill_ready at 0.2309, mean
                         0.1894
-power           PASS    activity from the workload run
+power           PASS    47.97 mW from the workload run
 ir              FAIL    drop/VDD: 3.3186 % (at most 1), 23.2 mV at
                         (68.958, 123.93); drop/VSS: 1.5447 %
+record          FAIL    runs/signoff.csv has no row for hdr_slice
 =============== ======= =====================================================
 
 Causes and fixes
@@ -44,8 +50,8 @@ electrical and slack checks again:
 ============================== ====================== ======================
 Figure                         Run 5 (``98e5705``)    Run 6 (``76ad18a``)
 ============================== ====================== ======================
-Setup slack, sign-off          +16 ps (flow)          +24.9 ps
-Hold slack, sign-off           +12 ps (flow)          +11.4 ps
+Setup slack, sign-off          +27.7 ps               +24.9 ps
+Hold slack, sign-off           +8.7 ps                +11.4 ps
 Slew misses at SS              1,794 pins, 234 ps     1,303 pins, 243 ps
 Ports with no buffer           7                      0
 Cells                          62,973                 62,482
@@ -58,6 +64,5 @@ The slew misses remain on the scan-enable tree (worst at
 on extracted wires. The IR drop is more than three times the slice's share of
 1%. The worst point lies on the north edge, where the slice's own M5 and M6
 straps carry the current from the nearest strap landings. Both stay open in
-``signoff/pending``. Run 5's DRC, gate-level simulation and mutant
-checks had not finished when this record was committed, so their verdicts
-are not given here.
+``signoff/pending``. The run was not recorded, so runs/signoff.csv
+has no row yet; ``make signoff`` now records its runs.

@@ -17,7 +17,7 @@ Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps) 
 4    hdrcache placement           98e5705    +45.2         0          n/a          n/a       n/a        122,062    04-first-full-layout
 4    hdrcache clock tree          98e5705    +15.5         0          -123 (SS)    n/a       n/a        n/a        04-first-full-layout
 4    hdrcache global route        98e5705    -352          -284,308   -254 (SS)    failed    n/a        n/a        04-first-full-layout
-5    hdr_slice sign-off           98e5705    +16 (flow)    0          +12 (FF)     n/a       0          62,973     05-slice-signoff
+5    hdr_slice sign-off           98e5705    +27.7         0          +8.7         n/a       0          62,973     05-slice-signoff
 6    hdr_slice sign-off checks    76ad18a    +24.9         0          +11.4        n/a       0          62,482     05-slice-signoff
 6    hdrcache clock tree          76ad18a    +25.7         0          -133 (SS)    n/a       n/a        n/a        06-top-trunk-wiring
 ==== ============================ ========== ============= ========== ============ ========= ========== ========== =================

@@ -26,8 +26,8 @@ on it, and run 6 the build of commit `76ad18a`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS, slice, all modes and corners | >= 0 | +24.9 ps, sign-off | 6 |
-| Hold WNS, slice, all modes and corners | >= 0 | +11.4 ps, sign-off | 6 |
+| Setup WNS, slice, all modes and corners | >= 0 | +24.9 ps, sign-off (+27.7 ps in run 5) | 6 |
+| Hold WNS, slice, all modes and corners | >= 0 | +11.4 ps, sign-off (+8.7 ps in run 5) | 6 |
 | Setup WNS, top, `func`, SS | >= 0 | +40.0 ps placed, +25.7 ps after the tree; not routed | 6 |
 | Hold WNS, top | >= 0 | -133 ps after the tree, before hold repair; not routed | 6 |
 | SLVT share | <= 25% of cells | 12.7% slice (routed), 7.8% top (placed) | 6, 4 |
@@ -37,6 +37,7 @@ on it, and run 6 the build of commit `76ad18a`.
 | Insertion delay, skew, flat | <= 650 ps, <= 120 ps | not measured: the top is not routed | - |
 | Port register skew, slice | 5% of the period | 41.4 ps against 37.0 ps at one of 4,105 registers: **missed** | 5 |
 | Max transition, data | 120 ps (A0) | slice 243 ps on the scan-enable tree, 1,303 pins at SS: **missed** | 6 |
+| Power, slice, workload | none | 47.97 mW | 5 |
 | Static IR drop, slice share | 1% | VDD 3.32%, VSS 1.54%: **missed** | 5 |
 | Static IR drop, top share | 2% | not run | - |
 | Read latency | <= 8 cycles | 7 cycles | bench |
@@ -60,7 +61,8 @@ Closed:
   levels, scan swap and stitching, clock trees, power grids.
 - The slice: placed, routed with no router violations, views for each corner
   in a session of its own, GDS; sign-off's slack, routing, LVS, equivalence,
-  crossings, power and timing-constraint checks pass.
+  crossings, power, DRC, gate-level simulation, coverage, mutants and
+  timing-constraint checks pass (run 5).
 
 Open, each with its figure in `signoff/pending`:
 
