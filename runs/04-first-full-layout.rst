@@ -34,6 +34,22 @@ sizing that follows it, setup is at +15.5 ps, and hold at -123 ps before any
 hold repair. The tree's estimate puts each slice's clock pin at 438 to 447 ps
 late (the trunk priced on M6).
 
+The south band's demand was read from a global route of the placed top,
+which is kept only for this measure. The worst cuts lie in the middle of the
+strip, where both crossbars cross::
+
+      x_um       M2 nets/free       M4 nets/free       M6 nets/free    all_pct
+       750      1371/1731          1379/1620           999/1125          83.8%
+       850      1339/1731          1434/1620           964/1125          83.5%
+  [INFO GRT-9010] 191702 gcell edges exceed the adjusted capacity by 256090
+  tracks; all have free tracks.
+
+No gcell edge is short of free tracks, so the band's 77.8 um hold the
+crossbars. The edges over the adjusted capacity eat into the quarter of each
+layer that global routing keeps for the detailed router, mostly near the
+slices' south pins around x = 700 um, and the band is kept at its height
+until a detailed route of the top shows whether that reserve was needed.
+
 Global routing then failed. The first global route put the trunk's legs on
 M2 and M4, and the estimate on those routes gave each 170 to 200 um leg 100
 to 180 ps (37 to 47 ps on M6)::

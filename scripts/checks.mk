@@ -47,14 +47,14 @@ endef
 	check-clock-tree flat-timing check-ir-share four-state-rtl four-state-synth four-state-layout \
 	scan-shift $(addprefix scan-shift-,$(CHECK_LEVELS)) \
 	check-slvt-bad check-hold-buffers-bad check-b0-exposure-bad check-clock-tree-bad flat-timing-bad \
-	check-ir-share-bad four-state-bad scan-shift-bad
+	check-ir-share-bad four-state-bad scan-shift-bad floorplan-check-bad
 
 checks: checks-layout checks-routed
 checks-layout: $(foreach level,$(CHECK_LEVELS),check-slvt-$(level) check-hold-buffers-$(level)) \
 	four-state-rtl four-state-synth four-state-layout scan-shift
 checks-routed: $(foreach level,$(CHECK_LEVELS),check-b0-exposure-$(level)) check-clock-tree flat-timing check-ir-share
 checks-bad: check-slvt-bad check-hold-buffers-bad check-b0-exposure-bad check-clock-tree-bad flat-timing-bad \
-	check-ir-share-bad four-state-bad scan-shift-bad
+	check-ir-share-bad four-state-bad scan-shift-bad floorplan-check-bad
 
 # SLVT share and hold buffers of each level
 $(addprefix check-slvt-,$(CHECK_LEVELS)): check-slvt-%:
@@ -163,3 +163,8 @@ scan-shift-bad: | $(CHECK_OUT)/cases
 	$(CHECK_PYTHON) tests/cases/cut_chain.py $(CHECK_NETLIST_hdr_slice) $(CHECK_OUT)/cases/cut_chain_slice.v
 	$(call expect_failure,$(CHECK_SCAN) --top hdr_slice --netlist $(CHECK_OUT)/cases/cut_chain_slice.v \
 		--work $(CHECK_OUT)/cases/cut_chain,[0-9]+ of 4 chains did not shift)
+
+# The floorplan and scan check on a slice with a bank turned the wrong way, a pin off its edge and no chains
+floorplan-check-bad: | $(CHECK_OUT)/cases
+	$(call expect_failure,LEVEL=hdr_slice DEF=tests/cases/floorplan_bad_slice.def $(OPENROAD) -exit -no_splash \
+		scripts/check_floorplan.tcl,bank 1 is R0)
