@@ -367,3 +367,117 @@ Every window is EMPTY after it, and every request, fill beat, commit line and
 response inside the slice is lost. ``cfg_enable`` is registered at the pin,
 and ``req_ready`` follows it at the next edge. A disabled slice finishes
 every request that it has accepted, and fills and commits go on.
+
+Port budgets
+~~~~~~~~~~~~
+
+The slice's constraints give every port at most 150 ps and at least 0 ps
+outside the slice, counted from the mean clock arrival at the slice's
+registers. This split was checked against the first placement of the top.
+For each slice pin the top's register was found through buffers and gates,
+and its distance to the pin was measured. Typical is the median over the
+eight slices of the farthest register of each pin.
+
+================================ ===== ============ ======== ==========================
+Side                             Pins  Typical (um) Max (um) Worst pin
+================================ ===== ============ ======== ==========================
+North inputs (req_*, rsp_ready)  2,448 12           48       ``req_valid``, slice 3
+North outputs (req_ready, rsp_*) 2,144 15           60       ``rsp_valid``, slice 4
+South inputs                     2,344 171          585      ``fill_data[58]``, slice 7
+South outputs                    2,568 245          1,061    ``evt_drop``, slice 7
+================================ ===== ============ ======== ==========================
+
+The south port stages are placed toward the middle of the strip. Their median
+distance is 45 to 50 um for slices 2 to 4 and 300 to 500 um for slices 0
+and 7. Note also that ``cfg_enable`` is tied high at the top, ``evt_request``
+has no load at the top, and ``reset`` comes from the strip's reset pipeline
+up to 400 um away, so these three pins have budgets but no path through the
+port stages.
+
+The budgets were derived with the figures below.
+
+=================================================== ==========================
+Figure                                              Value
+=================================================== ==========================
+Clock to output, ``SDFHx1`` RVT, SS, 30 ps, 3 fF    103 ps, 108 ps derated
+Clock to output, ``SDFHx1`` LVT, same conditions    76 ps, 80 ps derated
+Setup, ``SDFHx1``, 30 ps slews, rising and falling  RVT 33 and 58 ps, LVT 25 and 44 ps
+Repeated wire, ``BUFx12f`` LVT                      M4 55 ps, M6 42 ps per 100 um
+Skew, top register to the slice's mean              60 ps, half the 120 ps flat limit
+Setup uncertainty                                   22 ps
+Slice's own mean clock latency                      175 ps
+=================================================== ==========================
+
+The wire figures are an Elmore estimate from the platform's layer resistance
+and capacitance, as under Timing budgets. The latency lies midway between the
+slow view's shortest and longest clock-tree paths (146 and 202 ps). The top's
+part of each path is given below without skew. The estimate from distance
+uses the LVT register and repeated M4. The placed figure is static timing at
+SS on the placement's estimated parasitics with ideal clocks.
+
+============= ============ ============ ============ ============ ================
+Side          Estimate,    Estimate,    Placed,      Placed,      Placed max
+              typical (ps) max (ps)     median (ps)  max (ps)     and skew (ps)
+============= ============ ============ ============ ============ ================
+North inputs  87           106          251          312          372
+North outputs 33           58           92           332          392
+South inputs  174          402          322          577          637
+South outputs 160          609          239          719          779
+============= ============ ============ ============ ============ ================
+
+The north side costs more than its distance because every north input passes
+the QN inverter and the skid buffer's ``AO32`` mux, and most of the top's port
+registers are RVT. ``req_data[17]`` of slice 3 arrives at 262 ps from a
+register 6 um away. ``req_ready`` and ``rsp_valid`` pass up to four gates
+before the top's registers. Without skew the top's part exceeds 150 ps on
+2,435 of 2,448 north inputs, 16 of 2,144 north outputs, 2,244 of 2,344 south
+inputs and 1,787 of 2,568 south outputs. With the 60 ps skew it exceeds 150 ps
+on every side. The split of 150 ps outside and 568.7 ps inside therefore does
+not hold, with or without margin.
+
+Consistency was checked as in *An Algorithm for the Verification of Timing
+Diagrams Realizability* (sections 2.3 and 4). Each register-to-register path
+across the boundary is a cycle from the launching edge through the pin to the
+capturing edge, and the budgets are consistent if no cycle is negative. That
+is, the top's part with skew and the slice's own part must fit in
+740.7 - 22 = 718.7 ps. Both extremes of the pin's arrival were taken, as the
+extreme configurations of section 4.1. The slice's own part comes from its
+slow timing view.
+
+============= ========== ============ ============ ======================== ============
+Side          Top needs  Left to the  Slice's own  Worst single pin         Pins over
+              (ps)       slice (ps)   worst (ps)   (ps)                     718.7 ps
+============= ========== ============ ============ ======================== ============
+North inputs  372        347          481          707, ``req_valid``       0 of 306
+North outputs 392        327          368          658, ``req_ready``       0 of 268
+South inputs  637        82           432          843, ``fill_data[16]``   169 of 293
+South outputs 779        -60          298          1,013, ``evt_drop``      5 of 321
+============= ========== ============ ============ ======================== ============
+
+Every north path fits within the period, but no single pair of figures serves
+a whole side, because the top's worst pin and the slice's worst pin differ.
+The north side needs budgets split between data and handshake pins, or a
+shorter top side. The south side does not fit at all until the port stages of
+the outer slices are placed at their slices. At the minimum extreme the
+earliest change at a pin is the top register's fast clock to output (about
+37 ps derated for LVT) less the skew. For a register next to the pin the 0 ps
+minimum holds only while the skew stays under that figure plus the delay of
+the cells between register and pin.
+
+The completeness check follows *Timing Performance Enhance for Routing Channel
+in 28nm FPGA Chip* (sections 1.2 and 1.3), which asks for no missing, no
+conflicting and no incorrectly set constraints.
+
+=============================================== ===============================
+Check                                           Result
+=============================================== ===============================
+Signal pins in the slice's LEF                  1,201 (607 in, 594 out)
+Pins with exactly one budget, func and shift    1,198
+Pins without a budget                           ``clk``, ``scan_en``,
+                                                ``test_mode`` (clock and case
+                                                analysis)
+Pins with two budgets or the wrong direction    none
+Inputs with both minimum and maximum            all, in both modes
+Minimum at or above 0 and below maximum         all (0 against 150, 350, 2,000)
+Sign-off file against the constraints           same figures
+=============================================== ===============================
