@@ -169,6 +169,17 @@ proc route_long_nets {} {
   }
 }
 
+# The timing holds scan_en at 0 and so reports no slew on the scan-enable
+# tree. Slew repairs lift that case analysis while they run; scan_en has no
+# budget in the functional mode, so no path through it is timed meanwhile.
+proc lift_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc hold_scan_enable {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Repair slew, load and fanout with strong repeaters, spaced for the layers
 # that long nets are given. Tie cells and scan_en, which case analysis holds,
 # get buffer trees too.
@@ -177,7 +188,9 @@ proc repair_nets {} {
   set_dont_use $weak_repeaters
   set_wire_rc -signal -layers $repeater_layers
   estimate_parasitics -placement
+  lift_scan_enable
   repair_design -slew_margin $slew_margin -cap_margin 10 {*}[hook_options repair_design]
+  hold_scan_enable
   unset_dont_use $weak_repeaters
   read_wire_values
   estimate_parasitics -placement

@@ -23,6 +23,7 @@ if {![run_hook trunk_first_route $first_nets $route_options]} {
 # Repair what the routed wires break, slew to B0's limit and hold at both
 # corners, then route the changes
 unset_dont_use $hold_cells
+lift_scan_enable
 if {![run_hook routed_repair]} {
   set_propagated_clock [all_clocks]
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
@@ -34,6 +35,7 @@ if {![run_hook routed_repair]} {
   global_route -end_incremental
   detailed_route -output_drc $report_dir/5_2_route.drc.rpt
 }
+hold_scan_enable
 set_dont_use $hold_cells
 check_antennas -report_file $report_dir/5_2_route.antenna.rpt
 
