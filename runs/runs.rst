@@ -20,4 +20,7 @@ Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps) 
 5    hdr_slice sign-off           98e5705    +27.7         0          +8.7         n/a       0          62,973     05-slice-signoff
 6    hdr_slice sign-off checks    76ad18a    +24.9         0          +11.4        n/a       0          62,482     05-slice-signoff
 6    hdrcache clock tree          76ad18a    +25.7         0          -133 (SS)    n/a       n/a        n/a        06-top-trunk-wiring
+7    hdr_slice sign-off checks    33d3894    +31.1         0          +11.4        n/a       0          62,183     07-scan-enable-slew
+7    hdrcache placement           33d3894    +25.9         0          n/a          n/a       n/a        120,795    07-scan-enable-slew
+7    hdrcache clock tree          33d3894    +25.3         0          -153 (SS)    n/a       n/a        n/a        07-scan-enable-slew
 ==== ============================ ========== ============= ========== ============ ========= ========== ========== =================

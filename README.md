@@ -16,27 +16,29 @@ at its west end.
 
 **Status: not signed off.** The slice is routed to GDS with no router
 violations and positive slack at sign-off, and has had one whole sign-off
-run, which found slew, port skew and IR-drop misses. The top is placed and
+run, which found slew, port skew and IR-drop misses; the slew misses are
+fixed (run 7). The top is placed and
 its clock tree is built, but its global routing does not close yet (see
-Open). Figures come from runs 4 to 6 in [runs/](runs/runs.rst): run 4 is the
+Open). Figures come from runs 4 to 7 in [runs/](runs/runs.rst): run 4 is the
 first clean build of commit `98e5705`, run 5 the slice's whole sign-off run
-on it, and run 6 the build of commit `76ad18a`.
+on it, and run 7 the build of commit `33d3894`, the layout scripts as they
+stand, with sign-off's parasitics, electrical and slack checks on the slice.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS, slice, all modes and corners | >= 0 | +24.9 ps, sign-off (+27.7 ps in run 5) | 6 |
-| Hold WNS, slice, all modes and corners | >= 0 | +11.4 ps, sign-off (+8.7 ps in run 5) | 6 |
-| Setup WNS, top, `func`, SS | >= 0 | +40.0 ps placed, +25.7 ps after the tree; not routed | 6 |
-| Hold WNS, top | >= 0 | -133 ps after the tree, before hold repair; not routed | 6 |
-| SLVT share | <= 25% of cells | 12.7% slice (routed), 7.8% top (placed) | 6, 4 |
+| Setup WNS, slice, all modes and corners | >= 0 | +31.1 ps, sign-off | 7 |
+| Hold WNS, slice, all modes and corners | >= 0 | +11.4 ps, sign-off | 7 |
+| Setup WNS, top, `func`, SS | >= 0 | +25.9 ps placed, +25.3 ps after the tree; not routed | 7 |
+| Hold WNS, top | >= 0 | -153 ps after the tree, before hold repair; not routed | 7 |
+| SLVT share | <= 25% of cells | 14.1% slice (routed), 7.3% top (placed) | 7 |
 | Hold buffers | < 7% of cell area | 3.05% slice (routed); top not measured | 4 |
-| Slice clock insertion | <= 200 ps | 224.5 ps at the latest register, derated: **missed** | 6 |
-| Clock at a slice pin | <= 450 ps | 415 to 426 ps after the tree; 602 to 631 ps on the first global routes: **missed** | 6 |
+| Slice clock insertion | <= 200 ps | 236.7 ps at the latest register, derated: **missed** | 7 |
+| Clock at a slice pin | <= 450 ps | 418.8 to 438.1 ps after the tree (run 7); 602 to 631 ps on the first global routes (run 6): **missed** | 6, 7 |
 | Insertion delay, skew, flat | <= 650 ps, <= 120 ps | not measured: the top is not routed | - |
 | Port register skew, slice | 5% of the period | 41.4 ps against 37.0 ps at one of 4,105 registers: **missed** | 5 |
-| Max transition, data | 120 ps (A0) | slice 243 ps on the scan-enable tree, 1,303 pins at SS: **missed** | 6 |
+| Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off | 7 |
 | Power, slice, workload | none | 47.97 mW | 5 |
 | Static IR drop, slice share | 1% | VDD 3.32%, VSS 1.54%: **missed** | 5 |
 | Static IR drop, top share | 2% | not run | - |
@@ -70,8 +72,11 @@ Open, each with its figure in `signoff/pending`:
   routing, but the tree is still too long: on the first global routes the
   slices' clock pins sit at about 600 ps, and hold repair there stops at its
   buffer limit. CI takes the top through its clock tree only.
-- The slice's tree insertion (224.5 ps against 200 ps), its scan-enable slew,
-  one port register's skew, and its IR drop.
+- The slice's tree insertion (236.7 ps against 200 ps), one port register's
+  skew, and its IR drop.
+- The slice's port budgets: at the top's placement the south side does not
+  fit, because the outer slices' port stages sit up to 500 um from their
+  slices (*Phecda-HdrCache plan*, Slice, Port budgets).
 - The top's sign-off run, the flat timing and clock checks, the B0 ECO, and
   RTL freeze. The outline above is not frozen.
 
