@@ -149,8 +149,9 @@ signoff-top: signoff-slice
 	$(SIGNOFF) signoff/hdrcache.toml --record --out $(BUILD)/signoff/hdrcache
 
 # Routed levels in CI: placement, macros, supplies, routing and slack by the
-# sign-off command, on each level that the layout routed
-ROUTED_CHECKS := placement,macros,grid,routing,constrained,exceptions,parasitics,slack
+# sign-off command, on each level that the layout routed. The early run has
+# already judged the constraints on the placed level.
+ROUTED_CHECKS := placement,macros,grid,routing,parasitics,slack
 
 signoff-routed: signoff-routed-slice $(if $(filter cts,$(TOP_REACH)),,signoff-routed-top)
 
