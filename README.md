@@ -33,7 +33,7 @@ stand, with sign-off's parasitics, electrical and slack checks on the slice.
 | Setup WNS, top, `func`, SS | >= 0 | +25.9 ps placed, +25.3 ps after the tree; not routed | 7 |
 | Hold WNS, top | >= 0 | -153 ps after the tree, before hold repair; not routed | 7 |
 | SLVT share | <= 25% of cells | 14.1% slice (routed), 7.3% top (placed) | 7 |
-| Hold buffers | < 7% of cell area | 3.05% slice (routed); top not measured | 4 |
+| Hold buffers | < 7% of cell area | 2.63% slice (routed); top 0.01% before its hold repair | 7 |
 | Slice clock insertion | <= 200 ps | 236.7 ps at the latest register, derated: **missed** | 7 |
 | Clock at a slice pin | <= 450 ps | 418.8 to 438.1 ps after the tree (run 7); 602 to 631 ps on the first global routes (run 6): **missed** | 6, 7 |
 | Insertion delay, skew, flat | <= 650 ps, <= 120 ps | not measured: the top is not routed | - |
@@ -47,6 +47,9 @@ stand, with sign-off's parasitics, electrical and slack checks on the slice.
 | Commit lines per cycle | >= 1.0 | 1.0 | bench |
 | Write-back lines per cycle | >= 4.0 | 4.0 | bench |
 | Coverage, mutants (top bench) | 90% lines and branches; sign-off's mutant rates | passed; four survivors noted | bench |
+| Equivalence with the RTL | proved | slice's routed netlist and top's netlist after its tree proved | 7 |
+| Scan chains, shift simulation | every chain shifts | slice 4 x 3,094 flops; top 8 chains, 135,644 flops through the slices | 7 |
+| Four-state control outputs after reset | none unknown | none in 370 cycles on RTL, synthesized and layout netlists | 7 |
 | Cells | 1.5 x 68,000 a level | slice 45,323, top 91,709 synthesized | 4 |
 | Outline | aspect 6:1 to 7:1 | 1,388.3 x 214.9 um (6.46:1), slice 158.5 x 123.9 um | 4 |
 
