@@ -28,7 +28,7 @@ stand, with sign-off's parasitics, electrical and slack checks on the slice.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS, slice, all modes and corners | >= 0 | +31.1 ps, sign-off | 7 |
+| Setup WNS, slice, all modes and corners | >= 0 | +31.1 ps, sign-off (paths through the SRAMs are estimates: typical-only views) | 7 |
 | Hold WNS, slice, all modes and corners | >= 0 | +11.4 ps, sign-off | 7 |
 | Setup WNS, top, `func`, SS | >= 0 | +25.9 ps placed, +25.3 ps after the tree; not routed | 7 |
 | Hold WNS, top | >= 0 | -153 ps after the tree, before hold repair; not routed | 7 |
@@ -39,8 +39,8 @@ stand, with sign-off's parasitics, electrical and slack checks on the slice.
 | Insertion delay, skew, flat | <= 650 ps, <= 120 ps | not measured: the top is not routed | - |
 | Port register skew, slice | 5% of the period | 41.4 ps against 37.0 ps at one of 4,105 registers: **missed** | 5 |
 | Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off | 7 |
-| Power, slice, workload | none | 47.97 mW | 5 |
-| Static IR drop, slice share | 1% | VDD 3.32%, VSS 1.54%: **missed** | 5 |
+| Power, slice, workload | none | 47.97 mW (estimate: the SRAMs' power is the 5 mW the limits state) | 5 |
+| Static IR drop, slice share | 1% | VDD 3.32%, VSS 1.54% (estimate, as for power): **missed** | 5 |
 | Static IR drop, top share | 2% | not run | - |
 | Read latency | <= 8 cycles | 7 cycles | bench |
 | Slice lines per cycle | >= 1.0 | 1.0 | bench |
@@ -94,7 +94,7 @@ Everything is built by `make` from the committed files into `build/`:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, synthesis, layout as far as CI takes it, early and routed sign-off checks, equivalence, the floorplan check and the project's own checks |
+| `make ci` | the test command: bench and mutants, synthesis, layout as far as CI takes it, early and routed sign-off checks, equivalence, the floorplan check and the project's own checks (about 1.5 hours on 15 cores, above the 30 minutes aimed at) |
 | `make synth`, `make eq` | synthesis and equivalence of both levels |
 | `make layout-final` | both levels to GDS, with pictures |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (outside CI) |
