@@ -1,7 +1,8 @@
 # Tool calls
 
-# Threads for every tool run, simulations single-threaded
+# Threads for every tool run, the top's layout on more, simulations single-threaded
 THREADS := 4
+TOP_THREADS := 8
 SIM_THREADS := 1
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -36,7 +37,7 @@ lint_run = $(SYNTH) lint --top $(1) $(foreach model,$(2),--ours $(model)) $(LINT
 # Router: the layout flow runs OpenROAD's commands in it
 ROUTER := laypnr
 ROUTER_VERSION := $(shell $(ROUTER) -version 2>&1 | head -n 1)
-router_run = $(ROUTER) -threads $(THREADS) -exit $(1)
+router_run = $(ROUTER) -threads $(if $(2),$(2),$(THREADS)) -exit $(1)
 
 # The router's own commands, which the layout scripts reach through their hooks
 FLOW_HOOKS := tools/hooks.tcl
