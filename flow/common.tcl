@@ -12,8 +12,12 @@ if {[info exists ::env(BUILD_ROOT)]} {
 set block_dir $build_root/$level
 file mkdir $block_dir/reports
 
-# Pin the thread count
-set_thread_count 4
+# Pin the thread count, which make gives each level
+set thread_count 4
+if {[info exists ::env(FLOW_THREADS)]} {
+  set thread_count $::env(FLOW_THREADS)
+}
+set_thread_count $thread_count
 
 # Technology and cell libraries
 set vt_tags {L R SL}

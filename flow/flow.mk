@@ -14,9 +14,14 @@ FLOW_COMMON := flow/common.tcl flow/pins.tcl flow/scan.tcl flow/tree.tcl constra
 SLICE_FLOW := $(FLOW_COMMON) flow/hdr_slice/settings.tcl flow/hdrcache/settings.tcl constraints/hdr_slice.func.sdc
 TOP_FLOW := $(FLOW_COMMON) flow/hdrcache/settings.tcl constraints/hdrcache.func.sdc
 
+# Threads of each level's stages, pinned so that runs repeat
+LEVEL_THREADS_hdr_slice := $(THREADS)
+LEVEL_THREADS_hdrcache := $(TOP_THREADS)
+
 # flow_stage(log, script, level, more environment): run one stage, keep its log, show its end on failure
 flow_stage = @mkdir -p $(dir $(1)) && echo "layout: $(3) $(notdir $(basename $(1)))" && \
-	LEVEL=$(3) $(4) $(call router_run,$(2)) > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+	LEVEL=$(3) FLOW_THREADS=$(LEVEL_THREADS_$(3)) $(4) $(call router_run,$(2),$(LEVEL_THREADS_$(3))) > $(1) 2>&1 \
+	|| { tail -n 30 $(1); exit 1; }
 
 .PHONY: slice-floorplan slice-place slice-cts slice-groute slice-route slice-final slice-views slice-gds \
 	top-floorplan top-place top-congestion top-cts top-groute top-route top-final top-gds \
