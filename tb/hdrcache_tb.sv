@@ -22,6 +22,7 @@ module hdrcache_tb;
   localparam int RESPONSE_CREDITS = 8;
   localparam int DESCRIPTOR_GUARD = 32;
   localparam int ORDER_SETTLE = 12;
+  localparam int FILL_SETTLE = 16;
 
   // Traffic phases of a thread
   localparam int PHASE_EMPTY = 0;
@@ -2542,8 +2543,8 @@ module hdrcache_tb;
     end
   endfunction
 
-  // Core reset in mid-traffic, with transfers offered on every port as it is asserted
-  task automatic core_reset(int length);
+  // Core reset in mid-traffic, with transfers offered on every port as it is asserted unless probes is 0
+  task automatic core_reset(int length, bit probes = 1);
     int accepted;
     traffic_stop = 1;
     for (int s = 0; s < 8; s++) begin
@@ -2579,7 +2580,9 @@ module hdrcache_tb;
     core_assert_edge = edge_number + 1;
     core_release_edge = 64'h7fff_ffff_ffff_ffff;
     core_settled_edge = 64'h7fff_ffff_ffff_ffff;
-    offer_probes();
+    if (probes) begin
+      offer_probes();
+    end
     reset_reads = 0;
     fork
       read_in_reset();
@@ -2601,7 +2604,9 @@ module hdrcache_tb;
         accepted += (fill_offered[j] != probe_beat[j]);
       end
     end
-    offer_probes();
+    if (probes) begin
+      offer_probes();
+    end
     cycles(length - CORE_REFUSE_EDGE + 1);
     #(period_ns * 0.3);
     rst_n = 1'b1;
@@ -2648,6 +2653,65 @@ module hdrcache_tb;
     end
   endtask
 
+  // Slice state left over from before a core reset. Thread 22 makes the last edit before the reset and is the
+  // first fill after it, and thread 23 is filled before the reset only.
+  task automatic reset_leftovers();
+    set_backpressure(100, 100, 100, 0);
+    interleave_fills = 0;
+    settle_fills();
+    for (int s = 0; s < 8; s++) begin
+      start_fill(s, 22, 0, 100);
+      start_fill(s, 23, 0, 40);
+    end
+    settle_fills();
+    for (int s = 0; s < 8; s++) begin
+      send_line(s, OP_WRITE, 22, 0, 32'hffff_ffff);
+    end
+    wait_idle();
+
+    // Reset with no transfer offered, so the WRITE stays the last request that each slice has seen
+    core_reset(40, 0);
+    for (int s = 0; s < 8; s++) begin
+      start_fill(s, 22, 0, 100);
+    end
+    for (int s = 0; s < 8; s++) begin
+      while (beats_waiting[s][22] != 0) begin
+        @(sampled);
+      end
+    end
+    cycles(FILL_SETTLE);
+
+    // A slice with no request in flight writes every fill line as soon as it arrives
+    for (int s = 0; s < 8; s++) begin
+      send(s, OP_STATUS, 22);
+    end
+    wait_idle();
+    for (int s = 0; s < 8; s++) begin
+      if (phase[s][22] != PHASE_ACTIVE) begin
+        fail($sformatf("slice %0d: thread 22 is not READY %0d cycles after its tail line was taken, on an idle slice", s,
+                       FILL_SETTLE));
+      end
+    end
+    note("fill after a reset that followed an edit of its thread: done");
+
+    // Two edits of bank 1, reads of banks 2 and 3, then a DELETE of the empty window of thread 23. Its tail_end was
+    // cleared by the reset, so it reads line 0 in bank 0 and does not wait for bank 1's urgent drain.
+    latency_max = 0;
+    for (int s = 0; s < 8; s++) begin
+      send_at(s, 0, OP_WRITE, 22, 32, 32'hffff_ffff);
+      send_at(s, 1, OP_WRITE, 22, 160, 32'hffff_ffff);
+      send_at(s, 1, OP_READ, 22, 64, '0, GROUP_LATENCY);
+      send_at(s, 1, OP_READ, 22, 96, '0, GROUP_LATENCY);
+      send_at(s, 1, OP_DELETE, 23, 0, length_mask(1));
+      send_at(s, 1, OP_READ, 22, 64, '0, GROUP_LATENCY);
+      send_at(s, 1, OP_READ, 22, 96, '0, GROUP_LATENCY);
+    end
+    check_trace("delete of a window emptied by reset");
+    if (latency_max != 7) begin
+      fail($sformatf("a READ among requests on different banks took %0d cycles, not 7", latency_max));
+    end
+  endtask
+
   task automatic test_reset_core();
     edge_limit = 16000;
     set_backpressure(85, 80, 80, 10);
@@ -2673,6 +2737,7 @@ module hdrcache_tb;
     end
     run_traffic(120);
     axi_background_on = 0;
+    reset_leftovers();
     finish_test();
   endtask
 

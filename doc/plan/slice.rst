@@ -25,7 +25,7 @@ Port             Dir   Width Description
 ================ ===== ===== ==================================================
 clk              in    1     core clock
 reset            in    1     synchronous reset from the top's reset pipeline
-cfg_enable       in    1     this slice's bit of CTRL.slice_enable
+cfg_enable       in    1     request enable, tied high at the top (see Top, Configuration)
 req_valid        in    1     request valid
 req_ready        out   1     request ready
 req_op           in    3     operation
@@ -219,8 +219,8 @@ waits for one of these reasons only:
 * the commit stream reads that bank,
 * a fill line that has waited 4 cycles writes that bank.
 
-An urgent drain delays a request only if two consecutive slots, the waiting
-one included, read the same bank. None of the three cases therefore arises
+An urgent drain delays a request only after its bank has been read at two
+consecutive edges within the last four. None of the three cases therefore arises
 while consecutive slots read different banks, unless a commit is streaming or
 a fill line has waited 4 cycles. Such sequences include edits
 that rotate through two or three banks, unaligned READs on two banks, and
@@ -298,6 +298,10 @@ it is written, if the window is still FILLING. A RELEASE in the same cycle
 wins, and the window becomes EMPTY. The ring counts the cycles that its oldest
 line has waited, and after 4 that line takes the third place among the bank's
 sources.
+
+On an idle slice, with no request, walk, commit stream or buffered edit
+pending, a line beat is written at most 16 cycles after it is taken at the
+pins, so the window reads READY 16 cycles after its tail beat.
 
 Responses and credits
 ~~~~~~~~~~~~~~~~~~~~~
