@@ -17,26 +17,29 @@ guide_clock_trunk
 estimate_parasitics -global_routing
 report_stage_timing 5_1_groute_first
 
-# Repair slew, setup and hold on the routed wires, then route the changes
+# Repair slew on the routed wires, then setup and hold where the level
+# times them here, and route the changes
 global_route -start_incremental
 set_dont_use $weak_repeaters
 lift_scan_enable
 repair_design -slew_margin $slew_margin -cap_margin 10 {*}[hook_options repair_design]
 hold_scan_enable
 unset_dont_use $weak_repeaters
-repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin {*}$setup_repair_options
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+if {$groute_timing_repair} {
+  repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin {*}$setup_repair_options
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
-# Mend the slews of delay cells that hold repair put on long wires, and the
-# hold that those repeaters take back
-set_dont_use $weak_repeaters
-lift_scan_enable
-repair_design -slew_margin $slew_margin -cap_margin 10 {*}[hook_options repair_design]
-hold_scan_enable
-unset_dont_use $weak_repeaters
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-set_dont_use $hold_cells
+  # Mend the slews of delay cells that hold repair put on long wires, and the
+  # hold that those repeaters take back
+  set_dont_use $weak_repeaters
+  lift_scan_enable
+  repair_design -slew_margin $slew_margin -cap_margin 10 {*}[hook_options repair_design]
+  hold_scan_enable
+  unset_dont_use $weak_repeaters
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  set_dont_use $hold_cells
+}
 detailed_placement
 check_placement
 global_route -end_incremental

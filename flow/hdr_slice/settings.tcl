@@ -30,3 +30,4 @@ set routing_adjustment 0.25
 
 # Setup margin of the repair on global routes, for what extraction adds
 set route_setup_margin 15
+set groute_timing_repair 1

@@ -44,3 +44,9 @@ set routing_adjustment 0.25
 
 # Setup margin of the repair on global routes, for what extraction adds
 set route_setup_margin 15
+
+# Setup and hold are repaired on the extracted wires only. Estimates price
+# the trunk's wide wire at the default width, about 20 ps a stage slower than
+# extraction finds it, and on a reloaded database that moves the slices and
+# the top's registers apart by up to 250 ps.
+set groute_timing_repair 0
