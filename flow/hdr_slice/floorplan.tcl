@@ -82,6 +82,18 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $w
 source $platform_dir/openRoad/make_tracks.tcl
 set_layers
 
+# Drop the south and north rows. Their outer rails would lie on the die edge,
+# where no via stack from the M5 straps fits inside the die, so each would be
+# fed at its two ends alone and carry the worst IR drop of the slice.
+set row_ys [lmap row [$block getRows] {lindex [$row getOrigin] 1}]
+set edge_ys [list [tcl::mathfunc::min {*}$row_ys] [tcl::mathfunc::max {*}$row_ys]]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] in $edge_ys} {
+    odb::dbRow_destroy $row
+  }
+}
+puts "Rows: [llength [$block getRows]] after dropping the edge rows"
+
 # Place the banks on tracks: 0 south-west and 1 north-west, mirrored so that
 # their pins face east, 2 north-east and 3 south-east with their pins west.
 # Neighbouring banks, which one unaligned read uses together, stay adjacent.
