@@ -168,7 +168,7 @@ CI_STEPS := synth $(LAYOUT_GOAL) signoff-early signoff-routed eq $(CHECK_GOAL) c
 
 ci:
 	@mkdir -p $(BUILD)/ci
-	@echo "ci: bench, mutants and lock, in $(BUILD)/ci/ci-checks.log"
+	@echo "ci: bench, coverage, mutants and lock, in $(BUILD)/ci/ci-checks.log"
 	@$(MAKE) --no-print-directory ci-checks > $(BUILD)/ci/ci-checks.log 2>&1 & checks=$$!; \
 	failed=""; \
 	for step in $(CI_STEPS); do \
@@ -180,9 +180,10 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: passed"
 
+# The function checks of both levels, coverage included since RTL freeze
 ci-checks:
-	$(SIGNOFF) signoff/hdr_slice.toml --only lock,design,bench --out $(BUILD)/signoff/hdr_slice.ci
-	$(SIGNOFF) signoff/hdrcache.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/hdrcache.ci
+	$(SIGNOFF) signoff/hdr_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/hdr_slice.ci
+	$(SIGNOFF) signoff/hdrcache.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/hdrcache.ci
 
 clean:
 	rm -rf $(BUILD)/*
