@@ -359,6 +359,34 @@ repeaters at a shorter pitch. The first placement's global-route congestion
 sets the band's height, and the outline follows it. The band can grow to about
 88 um within 6:1. If it needs more, the strip is made longer, not taller.
 
+Outline of the current netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline below is the one that the current netlists give, and the one
+to be fixed at RTL freeze. The slice's outline comes from its
+synthesized cell area of 6,994 um\ :sup:`2` at 62% utilization beside the four
+banks and their halos, with the height chosen so that the strip comes out at
+an aspect of 6.5. The slices sit on a 0.432 um grid and the bands on whole
+rows, and global routing of the first placements kept the south band at 77 um
+(see South band). The edge rows of the slice are left empty, because their
+outer rails would lie on the die edge, out of reach of the strap vias.
+
+========================== ================================================ ==============
+Figure                     Arithmetic                                       Value
+========================== ================================================ ==============
+Slice area                 6,994.4 / 0.62 + 4 x (33.25 + 2) x (46.8 + 2)    18,162 um\ :sup:`2`
+Slice outline              459 rows of 0.27 um, width on 0.432 um           158.544 x 123.930 um
+Slice 7's west edge        45 + 7 x (158.544 + 10), on 0.432 um             1,224.720 um
+Die width                  1,224.720 + 158.544 + 5, on 0.054 um             1,388.286 um
+South band                 77, on 2.16 um rows of slices                    77.760 um
+Die height                 77.760 + 123.930 + 13, on 0.27 um                214.920 um
+Aspect                     1,388.286 / 214.920                              6.46
+Die area                   1,388.286 x 214.920                              298,370 um\ :sup:`2`
+========================== ================================================ ==============
+
+Slice ``i`` lies at x = 44.928 + 168.480 i um, and its ``clk`` pin near the
+middle of its south edge, 1,304 um from the west edge for slice 7.
+
 Timing budgets
 --------------
 
