@@ -142,10 +142,10 @@ signoff/%.power.toml: $(TOP_DIR)/3_place.def scripts/power_sources.tcl
 # project's own checks on the routed levels
 signoff: signoff-slice signoff-top checks
 
-signoff-slice: layout-final power-sources
+signoff-slice: slice-final slice-views slice-gds power-sources
 	$(SIGNOFF) signoff/hdr_slice.toml --record --out $(BUILD)/signoff/hdr_slice
 
-signoff-top: signoff-slice
+signoff-top: signoff-slice layout-final
 	$(SIGNOFF) signoff/hdrcache.toml --record --out $(BUILD)/signoff/hdrcache
 
 # Routed levels in CI: placement, macros, supplies, routing and slack by the
