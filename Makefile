@@ -180,7 +180,7 @@ ci:
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
 	echo "ci: passed"
 
-# The function checks of both levels, coverage included since RTL freeze
+# The function checks of both levels, with coverage
 ci-checks:
 	$(SIGNOFF) signoff/hdr_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/hdr_slice.ci
 	$(SIGNOFF) signoff/hdrcache.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/hdrcache.ci

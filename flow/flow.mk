@@ -61,21 +61,45 @@ EARLY_INPUT_hdrcache := $(TOP_DIR)/3_place.def
 LAST_NETLIST_hdr_slice := $(SLICE_DIR)/final.v
 LAST_NETLIST_hdrcache := $(if $(filter cts,$(TOP_REACH)),$(TOP_DIR)/4_cts.v,$(TOP_DIR)/final.v)
 
+# Content stamps of the scripts that each stage reads, so that a stage is
+# redone when their contents change and not their dates
+STAGE_INPUTS_2_2_scan := flow/swap_scan.tcl flow/scan.tcl
+STAGE_INPUTS_5_1_groute := flow/groute.tcl
+STAGE_INPUTS_5_2_route := flow/droute.tcl
+STAGE_INPUTS_6_final := flow/finish.tcl
+STAGE_INPUTS_7_gds := flow/gds.py
+STAGE_INPUTS_hdr_slice_2_1_floorplan := flow/hdr_slice/floorplan.tcl $(SLICE_FLOW)
+STAGE_INPUTS_hdr_slice_2_3_pdn := flow/hdr_slice/pdn.tcl
+STAGE_INPUTS_hdr_slice_3_place := flow/hdr_slice/place.tcl
+STAGE_INPUTS_hdr_slice_4_cts := flow/hdr_slice/clock.tcl
+STAGE_INPUTS_hdr_slice_views := flow/hdr_slice/views.tcl
+STAGE_INPUTS_hdrcache_2_1_floorplan := flow/hdrcache/floorplan.tcl $(TOP_FLOW)
+STAGE_INPUTS_hdrcache_2_3_pdn := flow/hdrcache/pdn.tcl
+STAGE_INPUTS_hdrcache_3_place := flow/hdrcache/place.tcl
+STAGE_INPUTS_hdrcache_4_cts := flow/hdrcache/clock.tcl
+STAGE_INPUTS_hdrcache_3_4_congestion := flow/hdrcache/congestion.tcl
+
+$(SLICE_DIR)/stamps/%.sha: FORCE
+	$(call stamp,$@,$(or $(STAGE_INPUTS_hdr_slice_$*),$(STAGE_INPUTS_$*)),$(ROUTER_VERSION))
+
+$(TOP_DIR)/stamps/%.sha: FORCE
+	$(call stamp,$@,$(or $(STAGE_INPUTS_hdrcache_$*),$(STAGE_INPUTS_$*)),$(ROUTER_VERSION))
+
 # Stages shared by both levels, each from the database of the one before
 define level_stages
-$(1)/2_2_scan.odb: $(1)/2_1_floorplan.odb flow/swap_scan.tcl flow/scan.tcl
+$(1)/2_2_scan.odb: $(1)/2_1_floorplan.odb $(1)/stamps/2_2_scan.sha
 	$$(call flow_stage,$(1)/logs/2_2_scan.log,flow/swap_scan.tcl,$(2))
 
-$(1)/5_1_groute.odb: $(1)/4_cts.odb flow/groute.tcl
+$(1)/5_1_groute.odb: $(1)/4_cts.odb $(1)/stamps/5_1_groute.sha
 	$$(call flow_stage,$(1)/logs/5_1_groute.log,flow/groute.tcl,$(2))
 
-$(1)/5_2_route.odb: $(1)/5_1_groute.odb flow/droute.tcl
+$(1)/5_2_route.odb: $(1)/5_1_groute.odb $(1)/stamps/5_2_route.sha
 	$$(call flow_stage,$(1)/logs/5_2_route.log,flow/droute.tcl,$(2))
 
-$(1)/final.odb $(1)/final.def $(1)/final.v &: $(1)/5_2_route.odb flow/finish.tcl
+$(1)/final.odb $(1)/final.def $(1)/final.v &: $(1)/5_2_route.odb $(1)/stamps/6_final.sha
 	$$(call flow_stage,$(1)/logs/6_final.log,flow/finish.tcl,$(2))
 
-$(1)/final.gds: $(1)/final.def flow/gds.py
+$(1)/final.gds: $(1)/final.def $(1)/stamps/7_gds.sha
 	@echo "layout: $(2) gds"
 	@QT_QPA_PLATFORM=offscreen $$(KLAYOUT) -zz -r flow/gds.py -rd level=$(2) -rd def=$(1)/final.def \
 		-rd out=$$@ > $(1)/logs/7_gds.log 2>&1 || { tail -n 30 $(1)/logs/7_gds.log; exit 1; }
@@ -85,40 +109,40 @@ $(eval $(call level_stages,$(SLICE_DIR),hdr_slice))
 $(eval $(call level_stages,$(TOP_DIR),hdrcache))
 
 # Slice
-$(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_DIR)/synth/synth.v flow/hdr_slice/floorplan.tcl $(SLICE_FLOW)
+$(SLICE_DIR)/2_1_floorplan.odb: $(SLICE_DIR)/synth/synth.v $(SLICE_DIR)/stamps/2_1_floorplan.sha
 	$(call flow_stage,$(SLICE_DIR)/logs/2_1_floorplan.log,flow/hdr_slice/floorplan.tcl,hdr_slice)
 
-$(SLICE_DIR)/2_3_pdn.odb: $(SLICE_DIR)/2_2_scan.odb flow/hdr_slice/pdn.tcl
+$(SLICE_DIR)/2_3_pdn.odb: $(SLICE_DIR)/2_2_scan.odb $(SLICE_DIR)/stamps/2_3_pdn.sha
 	$(call flow_stage,$(SLICE_DIR)/logs/2_3_pdn.log,flow/hdr_slice/pdn.tcl,hdr_slice)
 
-$(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v &: $(SLICE_DIR)/2_3_pdn.odb flow/hdr_slice/place.tcl
+$(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v &: $(SLICE_DIR)/2_3_pdn.odb $(SLICE_DIR)/stamps/3_place.sha
 	$(call flow_stage,$(SLICE_DIR)/logs/3_place.log,flow/hdr_slice/place.tcl,hdr_slice)
 
-$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/hdr_slice/clock.tcl
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/stamps/4_cts.sha
 	$(call flow_stage,$(SLICE_DIR)/logs/4_cts.log,flow/hdr_slice/clock.tcl,hdr_slice)
 
 # Views of the routed slice, each corner in a session of its own, so that the
 # fast view keeps the fast clock-to-output
-$(SLICE_DIR)/views/hdr_slice.lef $(SLICE_DIR)/views/hdr_slice_slow.lib &: $(SLICE_DIR)/final.odb flow/hdr_slice/views.tcl
+$(SLICE_DIR)/views/hdr_slice.lef $(SLICE_DIR)/views/hdr_slice_slow.lib &: $(SLICE_DIR)/final.odb $(SLICE_DIR)/stamps/views.sha
 	$(call flow_stage,$(SLICE_DIR)/logs/views_slow.log,flow/hdr_slice/views.tcl,hdr_slice,CORNER=slow)
 
-$(SLICE_DIR)/views/hdr_slice_%.lib: $(SLICE_DIR)/final.odb flow/hdr_slice/views.tcl
+$(SLICE_DIR)/views/hdr_slice_%.lib: $(SLICE_DIR)/final.odb $(SLICE_DIR)/stamps/views.sha
 	$(call flow_stage,$(SLICE_DIR)/logs/views_$*.log,flow/hdr_slice/views.tcl,hdr_slice,CORNER=$*)
 
 # Top
-$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/synth/synth.v $(SLICE_VIEWS) flow/hdrcache/floorplan.tcl $(TOP_FLOW)
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/synth/synth.v $(SLICE_VIEWS) $(TOP_DIR)/stamps/2_1_floorplan.sha
 	$(call flow_stage,$(TOP_DIR)/logs/2_1_floorplan.log,flow/hdrcache/floorplan.tcl,hdrcache)
 
-$(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_2_scan.odb flow/hdrcache/pdn.tcl
+$(TOP_DIR)/2_3_pdn.odb: $(TOP_DIR)/2_2_scan.odb $(TOP_DIR)/stamps/2_3_pdn.sha
 	$(call flow_stage,$(TOP_DIR)/logs/2_3_pdn.log,flow/hdrcache/pdn.tcl,hdrcache)
 
-$(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v &: $(TOP_DIR)/2_3_pdn.odb flow/hdrcache/place.tcl
+$(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.def $(TOP_DIR)/3_place.v &: $(TOP_DIR)/2_3_pdn.odb $(TOP_DIR)/stamps/3_place.sha
 	$(call flow_stage,$(TOP_DIR)/logs/3_place.log,flow/hdrcache/place.tcl,hdrcache)
 
-$(TOP_DIR)/reports/3_4_congestion.south_band.rpt: $(TOP_DIR)/3_place.odb flow/hdrcache/congestion.tcl
+$(TOP_DIR)/reports/3_4_congestion.south_band.rpt: $(TOP_DIR)/3_place.odb $(TOP_DIR)/stamps/3_4_congestion.sha
 	$(call flow_stage,$(TOP_DIR)/logs/3_4_congestion.log,flow/hdrcache/congestion.tcl,hdrcache)
 
-$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.v &: $(TOP_DIR)/3_place.odb flow/hdrcache/clock.tcl
+$(TOP_DIR)/4_cts.odb $(TOP_DIR)/4_cts.v &: $(TOP_DIR)/3_place.odb $(TOP_DIR)/stamps/4_cts.sha
 	$(call flow_stage,$(TOP_DIR)/logs/4_cts.log,flow/hdrcache/clock.tcl,hdrcache)
 
 # Floorplan and scan targets of the placed levels
