@@ -89,10 +89,12 @@ proc free_clock_net {net} {
 }
 
 # Hang each SRAM on the tree at the level of the registers that feed it. A
-# buffer next to the macro's clock pin is driven from the parent net of
-# those registers' leaf buffer, so the macro is clocked with its registers
-# and its wire stays short. The buffer is stronger than a leaf buffer,
-# because the macro's clock pin alone loads it with 25 fF. Where the feeding registers
+# buffer beside the driver of those registers' leaf buffer is driven from
+# the same net, so the macro is clocked with its registers. The buffer stands
+# by its driver, not by the macro, because that driver can lie 150 um away
+# and its slew would suffer from the long wire; the buffer drives that wire
+# instead. It is stronger than a leaf buffer, because the macro's clock pin
+# alone loads it with 25 fF. Where the feeding registers
 # sit behind a clock gate, the free leaf nearest the pin serves instead,
 # because the macro itself must never be gated.
 proc attach_macro_clocks {detached buffer_master} {
@@ -154,7 +156,7 @@ proc attach_macro_clocks {detached buffer_master} {
       error "no free leaf for $inst_name"
     }
 
-    # A sibling of that leaf buffer, 3 um out from the pin edge
+    # A sibling of that leaf buffer, beside the parent net's driver
     set parent [[$leaf_buffer findITerm A] getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]
@@ -162,9 +164,17 @@ proc attach_macro_clocks {detached buffer_master} {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    set box [$inst getBBox]
-    set outward [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-    $buffer setLocation [expr {$pin_x + $outward * 3 * $units}] [expr {$pin_y - $units}]
+    set driver_location ""
+    foreach iterm [$parent getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_location [[$iterm getInst] getLocation]
+      }
+    }
+    if {$driver_location eq ""} {
+      error "the clock net [$parent getName] of $inst_name has no driver"
+    }
+    lassign $driver_location driver_x driver_y
+    $buffer setLocation [expr {$driver_x + 2 * $units}] $driver_y
     $buffer setPlacementStatus PLACED
     puts "Macro clocks: $inst_name on a copy of [$leaf_buffer getName], from $how"
     incr index
