@@ -12,7 +12,10 @@ second reading of the corrected plan. The plan was fixed for every finding.
 Each row names the test or run that covers the finding. A row stays open until
 that test or run has passed on the current design. R4, R5, R7 and R11 wait for
 the top's routing, which does not close yet, and for the flat timing, clock
-and B0 exposure measurements that follow it.
+and B0 exposure measurements that follow it. Run 8 extracted the wired trunk
+at 44 to 50 ps for each 200 um stage at SS (R11), and found the south band's
+M6 short in the middle of the strip when the crossbars are placed there
+(R7).
 
 .. list-table::
    :header-rows: 1

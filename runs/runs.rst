@@ -23,4 +23,11 @@ Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps) 
 7    hdr_slice sign-off checks    33d3894    +31.1         0          +11.4        n/a       0          62,183     07-scan-enable-slew
 7    hdrcache placement           33d3894    +25.9         0          n/a          n/a       n/a        120,795    07-scan-enable-slew
 7    hdrcache clock tree          33d3894    +25.3         0          -153 (SS)    n/a       n/a        n/a        07-scan-enable-slew
+8    hdrcache global route        33d3894    -739 (est.)   -365,406   -200 (SS)    156 edges n/a        150,981    08-top-first-route
+8    hdrcache detailed route      33d3894    n/a           n/a        n/a          n/a       797,047    150,981    08-top-first-route
+8    hdrcache placement, regions  33d3894    -305 to       n/a        n/a          n/a       n/a        129,996 to 08-top-first-route
+                                             -1,719                                                     198,053
+9    hdr_slice detailed route     199c32a    +11.3         0          +25.2 (SS)   0         0          62,977     09-slice-edge-rows
+9    hdrcache placement           199c32a    +59.1         0          n/a          n/a       n/a        120,941    09-slice-edge-rows
+9    hdrcache clock tree          199c32a    -65.4         -386       -130.5 (SS)  n/a       n/a        n/a        09-slice-edge-rows
 ==== ============================ ========== ============= ========== ============ ========= ========== ========== =================
