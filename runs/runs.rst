@@ -28,6 +28,11 @@ Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps) 
 8    hdrcache placement, regions  33d3894    -305 to       n/a        n/a          n/a       n/a        129,996 to 08-top-first-route
                                              -1,719                                                     198,053
 9    hdr_slice detailed route     199c32a    +11.3         0          +25.2 (SS)   0         0          62,977     09-slice-edge-rows
+9    hdr_slice sign-off           199c32a    +16.4         0          +10.9 (FF)   n/a       0          62,977     09-slice-edge-rows
 9    hdrcache placement           199c32a    +59.1         0          n/a          n/a       n/a        120,941    09-slice-edge-rows
 9    hdrcache clock tree          199c32a    -65.4         -386       -130.5 (SS)  n/a       n/a        n/a        09-slice-edge-rows
+10   hdr_slice detailed route     9b59e12    +2.2          0          +19.8 (SS)   0         0          65,219     10-sram-clock-buffers
+10   hdr_slice sign-off           9b59e12    +9.0          0          +10.9 (FF)   n/a       0          65,219     10-sram-clock-buffers
+10   hdrcache placement           9b59e12    +66.6         0          n/a          n/a       n/a        120,835    10-sram-clock-buffers
+10   hdrcache clock tree          9b59e12    -88.9         -192       -132.3 (SS)  n/a       n/a        n/a        10-sram-clock-buffers
 ==== ============================ ========== ============= ========== ============ ========= ========== ========== =================
