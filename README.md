@@ -14,44 +14,50 @@ at its west end.
 
 ![Placed top](doc/images/hdrcache_placed.png)
 
-**Status: not signed off.** The slice is routed to GDS with no router
-violations and positive slack at sign-off, and has had one whole sign-off
-run, which found slew, port skew and IR-drop misses; the slew misses are
-fixed (run 7). The top is placed and
-its clock tree is built, but its global routing does not close yet (see
-Open). Figures come from runs 4 to 7 in [runs/](runs/runs.rst): run 4 is the
-first clean build of commit `98e5705`, run 5 the slice's whole sign-off run
-on it, and run 7 the build of commit `33d3894`, the layout scripts as they
-stand, with sign-off's parasitics, electrical and slack checks on the slice.
+**Status: not signed off.** The slice is routed to GDS and has had three
+whole sign-off runs. In the latest (run 10) every check passed but `record`,
+which failed only on a pending row that the run had read before the row was
+removed. The top is placed and its clock tree is built, but it does not
+route: detailed routing stopped with 797,047 violations, short of M6 tracks in
+the middle of the south band, where the placer packs both crossbars (run 8).
+Placing the crossbars as the plan does needs an RTL change in their groups
+first, so RTL freeze is not declared. Figures come from the runs in
+[runs/](runs/runs.rst): run 10 is the build of commit `9b59e12` with the
+slice's whole sign-off run, and run 8 the top's routing of an earlier build
+(commit `33d3894`). A clean-clone CI run of commit `6eb2a78`, which builds
+the same layout, gave the equivalence and scan figures.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS, slice, all modes and corners | >= 0 | +31.1 ps, sign-off (paths through the SRAMs are estimates: typical-only views) | 7 |
-| Hold WNS, slice, all modes and corners | >= 0 | +11.4 ps, sign-off | 7 |
-| Setup WNS, top, `func`, SS | >= 0 | +25.9 ps placed, +25.3 ps after the tree; not routed | 7 |
-| Hold WNS, top | >= 0 | -153 ps after the tree, before hold repair; not routed | 7 |
-| SLVT share | <= 25% of cells | 14.1% slice (routed), 7.3% top (placed) | 7 |
-| Hold buffers | < 7% of cell area | 2.63% slice (routed); top 0.01% before its hold repair | 7 |
-| Slice clock insertion | <= 200 ps | 236.7 ps at the latest register, derated: **missed** | 7 |
-| Clock at a slice pin | <= 450 ps | 418.8 to 438.1 ps after the tree (run 7); 602 to 631 ps on the first global routes (run 6): **missed** | 6, 7 |
+| Setup WNS, slice, all modes and corners | >= 0 | +9.0 ps, sign-off (paths through the SRAMs are estimates: typical-only views) | 10 |
+| Hold WNS, slice, all modes and corners | >= 0 | +10.9 ps, sign-off | 10 |
+| Setup WNS, top, `func`, SS | >= 0 | +66.6 ps placed, -88.9 ps after the tree; not routed | 10 |
+| Hold WNS, top | >= 0 | -132.3 ps after the tree, before hold repair; not routed | 10 |
+| Top routing | no violation | 797,047 violations after the first pass: **missed** | 8 |
+| SLVT share | <= 25% of cells | 22.1% slice (routed), 6.3% top (placed) | 10 |
+| Hold buffers | < 7% of cell area, aim 5% | 5.02% slice (routed), over the aim; top 0.00% before its hold repair | 10 |
+| Slice clock insertion | <= 200 ps | 244.3 ps at the latest register, derated (sign-off's mean latency 205.0 ps): **missed** | 10 |
+| Clock at a slice pin | <= 450 ps | 416.5 to 428.8 ps in the tree's session; trunk legs extract at 44 to 50 ps a 200 um stage; not measured on a routed top | 8, 10 |
 | Insertion delay, skew, flat | <= 650 ps, <= 120 ps | not measured: the top is not routed | - |
-| Port register skew, slice | 5% of the period | 41.4 ps against 37.0 ps at one of 4,105 registers: **missed** | 5 |
-| Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off | 7 |
-| Power, slice, workload | none | 47.97 mW (estimate: the SRAMs' power is the 5 mW the limits state) | 5 |
-| Static IR drop, slice share | 1% | VDD 3.32%, VSS 1.54% (estimate, as for power): **missed** | 5 |
+| Port register skew, slice | 5% of the period | 22.6 ps, sign-off | 10 |
+| Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off (run 9 had two SRAM clock-buffer inputs at 173 and 145 ps) | 10 |
+| Power, slice, workload | none | 48.84 mW (estimate: the SRAMs' power is the 5 mW the limits state) | 10 |
+| Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off (3.32% before the edge rows were left empty) | 10 |
 | Static IR drop, top share | 2% | not run | - |
+| B0 exposure, slice | <= 1.5% of instances | 0.07% (43 nets over 90 ps, no hold endpoint under 5 ps) | 10 |
+| B0 exposure, top | <= 1.5% of instances | not measured: the top is not routed | - |
 | Read latency | <= 8 cycles | 7 cycles | bench |
 | Slice lines per cycle | >= 1.0 | 1.0 | bench |
 | Commit lines per cycle | >= 1.0 | 1.0 | bench |
 | Write-back lines per cycle | >= 4.0 | 4.0 | bench |
-| Coverage, mutants (top bench) | 90% lines and branches; sign-off's mutant rates | passed; four survivors noted | bench |
-| Equivalence with the RTL | proved | slice's routed netlist and top's netlist after its tree proved | 7 |
-| Scan chains, shift simulation | every chain shifts | slice 4 x 3,094 flops; top 8 chains, 135,644 flops through the slices | 7 |
-| Four-state control outputs after reset | none unknown | none in 370 cycles on RTL, synthesized and layout netlists | 7 |
-| Cells | 1.5 x 68,000 a level | slice 45,323, top 91,709 synthesized | 4 |
-| Outline | aspect 6:1 to 7:1 | 1,388.3 x 214.9 um (6.46:1), slice 158.5 x 123.9 um | 4 |
+| Coverage, mutants | 90% lines and branches; sign-off's mutant rates | passed at both levels; slice survivors 9 and 95 argued below | 10 |
+| Equivalence with the RTL | proved | slice's routed netlist and top's netlist after its tree proved | CI of `6eb2a78` |
+| Scan chains, shift simulation | every chain shifts | slice 4 chains, 12,376 flops; top 8 chains, 135,644 flops through the slices | CI of `6eb2a78` |
+| Four-state control outputs after reset | none unknown | none in 370 cycles on RTL, synthesized and layout netlists | CI of `6eb2a78` |
+| Cells | 1.5 x 68,000 a level | slice 45,319, top 91,709 synthesized | 10 |
+| Outline | aspect 6:1 to 7:1 | 1,388.3 x 214.9 um (6.46:1, 298,370 um2), slice 158.5 x 123.9 um; not frozen | 10 |
 
 ## Closed and open
 
@@ -61,27 +67,38 @@ Closed:
   (`doc/`, `model/`).
 - RTL of both levels at full size, one module per file (`rtl/`).
 - The self-checking top-level testbench with eleven runs, passing on the RTL
-  at both levels, with coverage and mutants passing at the top (`tb/`).
+  at both levels, with coverage and mutants passing at both levels (`tb/`).
 - Constraints by mode (`constraints/`), synthesis and equivalence of both
   levels, scan swap and stitching, clock trees, power grids.
 - The slice: placed, routed with no router violations, views for each corner
-  in a session of its own, GDS; sign-off's slack, routing, LVS, equivalence,
-  crossings, power, DRC, gate-level simulation, coverage, mutants and
-  timing-constraint checks pass (run 5).
+  in a session of its own, GDS; in run 10 every sign-off check passed but
+  `record` (see above): IR drop, port skew, electrical, slack, DRC, LVS,
+  equivalence, crossings, power, gate-level simulation, coverage, mutants and
+  the timing-constraint checks among them.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's routing. The clock trunk's legs are now wired on M6 before global
-  routing, but the tree is still too long: on the first global routes the
-  slices' clock pins sit at about 600 ps, and hold repair there stops at its
-  buffer limit. CI takes the top through its clock tree only.
-- The slice's tree insertion (236.7 ps against 200 ps), one port register's
-  skew, and its IR drop.
+- The top's routing (run 8). With the crossbars packed in the middle of the
+  strip, M6 runs out there. Placed as the plan places them, each fill group's
+  one-cycle select from its lanes' heads misses setup by 305 to 545 ps at
+  placement. The groups need a registered decision (the head decoded for
+  the group's slices when it is pushed, and the select taken from a
+  register) before the band can be placed as planned. CI takes the top
+  through its clock tree only, so the CI does not yet route the top.
+- With it: the top's sign-off run, flat timing and clock checks, the top's
+  IR drop and B0 exposure, the clock at the slices' pins on extracted wires,
+  and RTL freeze. The outline above is the current netlists', not frozen.
+- The slice's tree insertion (244.3 ps against 200 ps). No tree setting
+  tried brought the latest register under about 225 ps.
 - The slice's port budgets: at the top's placement the south side does not
   fit, because the outer slices' port stages sit up to 500 um from their
   slices (*Phecda-HdrCache plan*, Slice, Port budgets).
-- The top's sign-off run, the flat timing and clock checks, the B0 ECO, and
-  RTL freeze. The outline above is not frozen.
+- Two slice mutants survive the bench and are argued rather than caught:
+  mutant 9 (the reset write of one `tail_line` entry goes to another) cannot
+  reach an output, because the field is read only in READY or COMMITTING
+  windows and a fill rewrites it first; mutant 95 (`evt_line` pulsing during
+  the slice's reset) reaches only the LINES counter, which is cleared in
+  exactly those cycles. Neither is proved by a tool.
 
 The sign-off limits in `signoff/*.limits.toml` set 68,000 cells for each
 level; the requirements estimate 34,000. Both levels synthesize above
@@ -94,7 +111,7 @@ Everything is built by `make` from the committed files into `build/`:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench and mutants, synthesis, layout as far as CI takes it, early and routed sign-off checks, equivalence, the floorplan check and the project's own checks (about 1.5 hours on 15 cores, above the 30 minutes aimed at) |
+| `make ci` | the test command: bench, coverage and mutants, synthesis, layout as far as CI takes it (the slice to GDS views, the top through its clock tree), early and routed sign-off checks, equivalence, the floorplan check and the project's own checks (about an hour on 15 cores, above the 30 minutes aimed at) |
 | `make synth`, `make eq` | synthesis and equivalence of both levels |
 | `make layout-final` | both levels to GDS, with pictures |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (outside CI) |
