@@ -52,7 +52,7 @@ the same layout, gave the equivalence and scan figures.
 | Slice lines per cycle | >= 1.0 | 1.0 | bench |
 | Commit lines per cycle | >= 1.0 | 1.0 | bench |
 | Write-back lines per cycle | >= 4.0 | 4.0 | bench |
-| Coverage, mutants | 90% lines and branches; sign-off's mutant rates | passed at both levels; slice survivors 9 and 95 argued below | 10 |
+| Coverage, mutants | 90% lines and branches; sign-off's mutant rates | passed at both levels; survivors listed below | 10 |
 | Equivalence with the RTL | proved | slice's routed netlist and top's netlist after its tree proved | CI of `6eb2a78` |
 | Scan chains, shift simulation | every chain shifts | slice 4 chains, 12,376 flops; top 8 chains, 135,644 flops through the slices | CI of `6eb2a78` |
 | Four-state control outputs after reset | none unknown | none in 370 cycles on RTL, synthesized and layout netlists | CI of `6eb2a78` |
@@ -98,7 +98,9 @@ Open, each with its figure in `signoff/pending`:
   reach an output, because the field is read only in READY or COMMITTING
   windows and a fill rewrites it first; mutant 95 (`evt_line` pulsing during
   the slice's reset) reaches only the LINES counter, which is cleared in
-  exactly those cycles. Neither is proved by a tool.
+  exactly those cycles. Neither is proved by a tool. The top's mutant draw
+  leaves mutants 6, 25, 94 and 107 alive (CI of `6eb2a78`), and they have no
+  better test yet.
 
 The sign-off limits in `signoff/*.limits.toml` set 68,000 cells for each
 level; the requirements estimate 34,000. Both levels synthesize above
