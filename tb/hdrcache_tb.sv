@@ -3328,6 +3328,29 @@ module hdrcache_tb;
     response_ready_percent[4] = 100;
     wait_idle();
 
+    // Pass every fill data bit both ways through both entries of each fill queue
+    note("fill data through both queue entries");
+    for (int s = 0; s < 8; s++) begin
+      logic [255:0] pattern;
+      pattern = random.line();
+      packet = buffer.new_packet();
+      send_beat(s, 14, 0, KIND_DESCRIPTOR, descriptor_of(0, 160, packet + 5));
+      send_beat(s, 14, 0, KIND_HEADER, pattern);
+      send_beat(s, 14, 1, KIND_HEADER, pattern);
+      send_beat(s, 14, 2, KIND_HEADER, ~pattern);
+      send_beat(s, 14, 3, KIND_HEADER, ~pattern);
+      send_beat(s, 14, 4, KIND_HEADER, random.line());
+      send_beat(s, 14, 5, KIND_TAIL, random.line());
+      phase[s][14] = PHASE_FILLING;
+    end
+    settle_fills();
+    for (int s = 0; s < 8; s++) begin
+      for (int line = 0; line < 6; line++) begin
+        send(s, OP_READ, 14, 32 * line);
+      end
+    end
+    wait_idle();
+
     // CLEAR sets every counter to 0
     note("counters");
     check_counters();

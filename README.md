@@ -98,9 +98,18 @@ Open, each with its figure in `signoff/pending`:
   reach an output, because the field is read only in READY or COMMITTING
   windows and a fill rewrites it first; mutant 95 (`evt_line` pulsing during
   the slice's reset) reaches only the LINES counter, which is cleared in
-  exactly those cycles. Neither is proved by a tool. The top's mutant draw
-  leaves mutants 6, 25, 94 and 107 alive (CI of `6eb2a78`), and they have no
-  better test yet.
+  exactly those cycles. Neither is proved by a tool.
+- The top's mutant draw leaves mutants 6, 25, 94 and 107 alive. Three are
+  argued unobservable at the pins, without a tool proof: 25 changes only the
+  reset value of a window's `head_end`, which no reader sees before a
+  descriptor rewrites it; 94 loads `s3_op` in cycles in which `s3_valid` is
+  low, and every reader of `s3_op` is gated by `s3_valid`; 107 raises a
+  slice's ready outputs one edge early after reset, while the port stages in
+  front of it are still clearing and offer nothing. Mutant 6 flips bit 83 of
+  the second entry of slice 2's fill queue. A hand-made copy of it fails the
+  `workload`, `random` and `ops` runs, and a new check in the `ops` run passes
+  every fill data bit through both entries of every queue, yet sign-off's own
+  draw of mutant 6 still survives. Why is not understood, and it stays open.
 
 The sign-off limits in `signoff/*.limits.toml` set 68,000 cells for each
 level; the requirements estimate 34,000. Both levels synthesize above
