@@ -66,7 +66,12 @@ Clock and reset              clock_gate,      AXI clock gate, reset synchronizer
 
 Both crossbars span the strip and are 256 bits wide. They are pipelined
 through register columns about every 300 um and use credits, so no
-valid/ready loop spans more than one column. Every port of the block is
+valid/ready loop spans more than one column. Each lane of a crossbar is a
+one-entry register that stands by the group that pops it; the group that
+pushes it sees its room through registers on its own side (in the fill
+crossbar, a copy of the lane's occupancy that the pop, registered, frees one
+cycle later). A lane therefore carries a beat or a line every second cycle,
+and every group's own port runs at full rate. Every port of the block is
 registered on both sides. The synchronized resets, the configuration outputs
 of the AXI registers and the event pulses into the counters travel through
 the same columns, with the same depth to every slice.

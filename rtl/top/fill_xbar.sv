@@ -25,6 +25,7 @@ module fill_xbar #(
   localparam int FILL_BITS = 8 * LINE_BYTES + 13;
 
   // Each lane crosses a column in a one-entry buffer, so a lane carries a beat every second cycle.
+  // Its head stands by the group that pops it, and the pushing group keeps a copy of its room.
   // Every group's own port runs at full rate. A depth of 2 gives full rate on the lanes for about
   // 8,000 more cells.
   localparam int LANE_DEPTH = 1;
@@ -49,6 +50,7 @@ module fill_xbar #(
   logic [2:0][3:0]                lane_valid;
   logic [2:0][3:0][FILL_BITS-1:0] lane_beat;
   logic [2:0][3:0]                lane_room;
+  logic [2:0][3:0]                lane_room_local;
 
   // Register the column resets twice
   always_ff @(posedge clk) begin
@@ -85,6 +87,34 @@ module fill_xbar #(
         .head_valid_next (),
         .room_next       ()
       );
+
+      // The pushing group sees the lane's room through registers of its own side: the lane is
+      // taken by its push and freed by its pop, which reaches this side one cycle later. A push
+      // needs room and a pop a valid head, so the two never meet in one cycle, and the copy
+      // equals the lane's own room at every edge; the lane itself stands by the group that pops
+      // it, and no handshake crosses the column in both directions within one cycle.
+      logic busy_q;
+      logic pop_q;
+
+      always_ff @(posedge clk) begin
+        if (column_q2[c]) begin
+          busy_q <= 1'b0;
+          pop_q <= 1'b0;
+        end
+        else begin
+          busy_q <= lane_push[c][j] | (busy_q & !pop_q);
+          pop_q <= lane_pop[c][j];
+        end
+      end
+
+      assign lane_room_local[c][j] = !busy_q | pop_q;
+
+      always_ff @(posedge clk) begin
+        if (!column_q2[c]) begin
+          assert (lane_room_local[c][j] == lane_room[c][j])
+            else $error("fill lane %0d at column %0d: room copy differs from the lane", j, c);
+        end
+      end
     end
   end
 
@@ -109,14 +139,14 @@ module fill_xbar #(
       end
 
       if (g < 3 && j <= g) begin : g_east_room
-        assign room_east[g][j] = lane_room[g][j];
+        assign room_east[g][j] = lane_room_local[g][j];
       end
       else begin : g_no_east
         assign room_east[g][j] = 1'b0;
       end
 
       if (g > 0 && j >= g) begin : g_west_room
-        assign room_west[g][j] = lane_room[g-1][j];
+        assign room_west[g][j] = lane_room_local[g-1][j];
       end
       else begin : g_no_west
         assign room_west[g][j] = 1'b0;
