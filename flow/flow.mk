@@ -75,7 +75,7 @@ STAGE_INPUTS_hdr_slice_4_cts := flow/hdr_slice/clock.tcl
 STAGE_INPUTS_hdr_slice_views := flow/hdr_slice/views.tcl
 STAGE_INPUTS_hdrcache_2_1_floorplan := flow/hdrcache/floorplan.tcl $(TOP_FLOW)
 STAGE_INPUTS_hdrcache_2_3_pdn := flow/hdrcache/pdn.tcl
-STAGE_INPUTS_hdrcache_3_place := flow/hdrcache/place.tcl
+STAGE_INPUTS_hdrcache_3_place := flow/hdrcache/place.tcl flow/hdrcache/regions.tcl
 STAGE_INPUTS_hdrcache_4_cts := flow/hdrcache/clock.tcl
 STAGE_INPUTS_hdrcache_3_4_congestion := flow/hdrcache/congestion.tcl
 

@@ -1,0 +1,227 @@
+# South band regions of the top, for global placement only
+#
+# The plan puts each slice's port stage under its slice, and each crossbar
+# group with its packet-buffer port stage under its pair of slices. Left
+# free, the placer draws both crossbars into the middle of the strip, and
+# every beat and line then crosses the middle twice. Here each of those units
+# gets a fence for global placement:
+#
+#   upper part of the band   u_slice_pipe<i>, under slice i
+#   lower part of the band   group g of both crossbars, u_pb_pipe<g>, and the
+#                            crossbar lanes that group g pops, under slices
+#                            2g and 2g+1
+#
+# A fill lane's room copy goes with the group that pushes the lane. The
+# fences are dropped again once the cells stand, so that repair and
+# legalization may use the whole die.
+#
+# Registers join a fence by name. The synthesized netlist names only its
+# registers by hierarchy, so the logic joins by vote: in each round a cell
+# that is in no fence joins the fence that holds at least two thirds of its
+# neighbours in fences, over nets of at most 32 pins. Units that run along
+# the strip (the reset and event pipelines, the AXI4-Lite registers) and the
+# north band's thread stages stay free.
+
+set band_rounds 6
+set band_split 0.62
+set band_vote 0.67
+set band_net_pins 32
+set band_free_prefixes {u_strip. u_axil_regs. u_thr_pipe u_core_reset. u_axi_reset.}
+
+# Fence of a register by its name, or "" for a free one
+proc band_fence_of {name} {
+  if {[regexp {^u_slice_pipe(\d)\.} $name -> i]} {
+    return slice$i
+  }
+  if {[regexp {^u_pb_pipe(\d)\.} $name -> g]} {
+    return group$g
+  }
+  if {[regexp {^u_(fill|commit)_xbar\.g_group\[(\d)\]\.} $name -> xbar g]} {
+    return group$g
+  }
+  # Fill lanes: at column c the lane of port j runs east when j <= c, popped
+  # by group c+1 and pushed by group c
+  if {[regexp {^u_fill_xbar\.g_column\[(\d)\]\.g_port\[(\d)\]\.(u_lane\.)?} $name -> c j lane]} {
+    set east [expr {$j <= $c}]
+    if {$lane ne ""} {
+      return group[expr {$east ? $c + 1 : $c}]
+    }
+    return group[expr {$east ? $c : $c + 1}]
+  }
+  # Commit lanes: at column c the lane toward port j runs east when j > c
+  if {[regexp {^u_commit_xbar\.g_column\[(\d)\]\.g_port\[(\d)\]\.u_lane\.} $name -> c j]} {
+    return group[expr {$j > $c ? $c + 1 : $c}]
+  }
+  return ""
+}
+
+proc band_is_free {name} {
+  global band_free_prefixes
+  foreach prefix $band_free_prefixes {
+    if {[string first $prefix $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Build the fences and fill them; returns the number of cells placed in them
+proc create_band_regions {} {
+  global macro_halo band_split band_vote band_rounds band_net_pins
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+
+  # The slices as the floorplan placed them
+  set slice_x {}
+  for {set i 0} {$i < 8} {incr i} {
+    set inst [$block findInst u_slice$i]
+    if {$inst eq "NULL"} {
+      error "no instance u_slice$i"
+    }
+    set box [$inst getBBox]
+    lappend slice_x [expr {[$box xMin] / double($units)}]
+    set slice_width [expr {([$box xMax] - [$box xMin]) / double($units)}]
+    set slice_y [expr {[$box yMin] / double($units)}]
+  }
+
+  # Boxes, in microns
+  set split [expr {$slice_y * $band_split}]
+  set top [expr {$slice_y - $macro_halo - 1.0}]
+  set boxes {}
+  for {set i 0} {$i < 8} {incr i} {
+    set x0 [lindex $slice_x $i]
+    dict set boxes slice$i [list $x0 [expr {$split + 0.5}] [expr {$x0 + $slice_width}] $top]
+  }
+  for {set g 0} {$g < 4} {incr g} {
+    set x0 [lindex $slice_x [expr {2 * $g}]]
+    set x1 [expr {[lindex $slice_x [expr {2 * $g + 1}]] + $slice_width}]
+    dict set boxes group$g [list $x0 1.0 $x1 [expr {$split - 0.5}]]
+  }
+
+  # Registers by name
+  set fence_of [dict create]
+  set free [dict create]
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[band_is_free $name]} {
+      dict set free $name 1
+      continue
+    }
+    set fence [band_fence_of $name]
+    if {$fence ne ""} {
+      dict set fence_of $name $fence
+    }
+  }
+  puts [format "Regions: %d registers by name" [dict size $fence_of]]
+
+  # Neighbours over small signal nets
+  set neighbours [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] > $band_net_pins || [llength $iterms] < 2} {
+      continue
+    }
+    set names {}
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      lappend names [$inst getName]
+    }
+    foreach a $names {
+      foreach b $names {
+        if {$a ne $b} {
+          dict lappend neighbours $a $b
+        }
+      }
+    }
+  }
+
+  # Logic by vote
+  for {set round 1} {$round <= $band_rounds} {incr round} {
+    set joined {}
+    dict for {name list} $neighbours {
+      if {[dict exists $fence_of $name] || [dict exists $free $name]} {
+        continue
+      }
+      set votes [dict create]
+      set total 0
+      foreach other $list {
+        if {[dict exists $fence_of $other]} {
+          dict incr votes [dict get $fence_of $other]
+          incr total
+        }
+      }
+      if {$total == 0} {
+        continue
+      }
+      set best ""
+      set most 0
+      dict for {fence count} $votes {
+        if {$count > $most} {
+          set best $fence
+          set most $count
+        }
+      }
+      if {$most >= $band_vote * $total} {
+        lappend joined $name $best
+      }
+    }
+    foreach {name fence} $joined {
+      dict set fence_of $name $fence
+    }
+    puts [format "Regions: round %d, %d cells joined by vote" $round [expr {[llength $joined] / 2}]]
+    if {[llength $joined] == 0} {
+      break
+    }
+  }
+
+  # Fences
+  dict for {fence box} $boxes {
+    lassign $box x0 y0 x1 y1
+    set region [odb::dbRegion_create $block band_$fence]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+      [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
+    dict set groups $fence [odb::dbGroup_create $region band_$fence]
+  }
+  set placed 0
+  dict for {name fence} $fence_of {
+    [dict get $groups $fence] addInst [$block findInst $name]
+    dict incr counts $fence
+    incr placed
+  }
+  dict for {fence count} $counts {
+    lassign [dict get $boxes $fence] x0 y0 x1 y1
+    puts [format "Regions: %-7s %6d cells in (%.1f %.1f) to (%.1f %.1f) um" $fence $count $x0 $y0 $x1 $y1]
+  }
+  return $placed
+}
+
+# Drop the fences, leaving the cells where they stand
+proc drop_band_regions {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    if {[string match band_* [$group getName]]} {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+  }
+  foreach region [$block getRegions] {
+    if {[string match band_* [$region getName]]} {
+      odb::dbRegion_destroy $region
+    }
+  }
+  puts "Regions: dropped"
+}
