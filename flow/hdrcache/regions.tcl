@@ -11,7 +11,7 @@
 #                            crossbar lanes that group g pops, under slices
 #                            2g and 2g+1
 #
-# A fill lane's room copy goes with the group that pushes the lane. The
+# A fill lane's occupancy copy goes with the group that pushes the lane. The
 # fences are dropped again once the cells stand, so that repair and
 # legalization may use the whole die.
 #
@@ -40,13 +40,15 @@ proc band_fence_of {name} {
     return group$g
   }
   # Fill lanes: at column c the lane of port j runs east when j <= c, popped
-  # by group c+1 and pushed by group c
-  if {[regexp {^u_fill_xbar\.g_column\[(\d)\]\.g_port\[(\d)\]\.(u_lane\.)?} $name -> c j lane]} {
+  # by group c+1 and pushed by group c. The lane and the register of its pop
+  # stand by the group that pops it, the occupancy copy by the group that
+  # pushes it.
+  if {[regexp {^u_fill_xbar\.g_column\[(\d)\]\.g_port\[(\d)\]\.(u_lane\.|busy_q)?} $name -> c j part]} {
     set east [expr {$j <= $c}]
-    if {$lane ne ""} {
-      return group[expr {$east ? $c + 1 : $c}]
+    if {$part eq "busy_q"} {
+      return group[expr {$east ? $c : $c + 1}]
     }
-    return group[expr {$east ? $c : $c + 1}]
+    return group[expr {$east ? $c + 1 : $c}]
   }
   # Commit lanes: at column c the lane toward port j runs east when j > c
   if {[regexp {^u_commit_xbar\.g_column\[(\d)\]\.g_port\[(\d)\]\.u_lane\.} $name -> c j]} {
@@ -108,16 +110,21 @@ proc create_band_regions {} {
       continue
     }
     set name [$inst getName]
-    if {[band_is_free $name]} {
+    # The database escapes the brackets of hierarchical names
+    set plain [string map [list "\\" ""] $name]
+    if {[band_is_free $plain]} {
       dict set free $name 1
       continue
     }
-    set fence [band_fence_of $name]
+    set fence [band_fence_of $plain]
     if {$fence ne ""} {
       dict set fence_of $name $fence
     }
   }
-  puts [format "Regions: %d registers by name" [dict size $fence_of]]
+  puts [format "Regions: %d registers by name, %d cells free" [dict size $fence_of] [dict size $free]]
+  if {[dict size $fence_of] < 20000} {
+    error "regions: only [dict size $fence_of] registers matched the south band's units by name"
+  }
 
   # Neighbours over small signal nets
   set neighbours [dict create]
