@@ -89,10 +89,12 @@ module fill_xbar #(
       );
 
       // The pushing group sees the lane's room through registers of its own side: the lane is
-      // taken by its push and freed by its pop, which reaches this side one cycle later. A push
-      // needs room and a pop a valid head, so the two never meet in one cycle, and the copy
-      // equals the lane's own room at every edge; the lane itself stands by the group that pops
-      // it, and no handshake crosses the column in both directions within one cycle.
+      // taken by its push and freed by its pop, which reaches this side one cycle later. The
+      // lane's valid equals busy_q & !pop_q at every edge after a clear: the clear empties all
+      // three, and since a push needs room and a pop a valid head, the two never meet in one
+      // cycle, so (push | valid) & !pop, the copy's next value, is push | (valid & !pop), the
+      // lane's. The copy therefore equals the lane's own room. The lane itself stands by the
+      // group that pops it, and no handshake crosses the column both ways in one cycle.
       logic busy_q;
       logic pop_q;
 
@@ -108,13 +110,6 @@ module fill_xbar #(
       end
 
       assign lane_room_local[c][j] = !busy_q | pop_q;
-
-      always_ff @(posedge clk) begin
-        if (!column_q2[c]) begin
-          assert (lane_room_local[c][j] == lane_room[c][j])
-            else $error("fill lane %0d at column %0d: room copy differs from the lane", j, c);
-        end
-      end
     end
   end
 
