@@ -9,14 +9,19 @@ source $flow_dir/hdrcache/regions.tcl
 open_stage 2_3_pdn
 
 # Place globally by timing, with a site of padding each side of every cell,
-# and the south band's units in their fences (regions.tcl).
+# and, where the settings ask for them, the south band's units in their
+# fences (regions.tcl).
 # The placer's repeaters, spaced about 45 um apart for the platform's mean
 # wire, are taken out again once the cells stand, and the repair below puts
 # strong ones in for the layers that the long nets get.
 set_placement_padding -global -left 1 -right 1
-create_band_regions
+if {$band_fences} {
+  create_band_regions
+}
 global_placement -timing_driven -density 0.60
-drop_band_regions
+if {$band_fences} {
+  drop_band_regions
+}
 set placer_buffers [get_cells -quiet rebuffer*]
 if {[llength $placer_buffers] > 0} {
   remove_buffers $placer_buffers

@@ -1,4 +1,4 @@
-# South band regions of the top, for global placement only
+# Regions of the top's bands, for global placement only
 #
 # The plan puts each slice's port stage under its slice, and each crossbar
 # group with its packet-buffer port stage under its pair of slices. Left
@@ -16,22 +16,32 @@
 # legalization may use the whole die.
 #
 # Registers join a fence by name. The synthesized netlist names only its
-# registers by hierarchy, so the logic joins by vote: in each round a cell
-# that is in no fence joins the fence that holds at least two thirds of its
-# neighbours in fences, over nets of at most 32 pins. Units that run along
-# the strip (the reset and event pipelines, the AXI4-Lite registers) and the
-# north band's thread stages stay free.
+# registers by hierarchy, so the logic joins by vote, round by round, from
+# its fenced neighbours (see below). A cell that no fence wins stays free:
+# between two groups' fences the band keeps a gap for such logic. Units that
+# run along the strip (the reset and event pipelines, the AXI4-Lite
+# registers) stay free. Each thread-port stage has a fence in the north band
+# above its slice.
 
+# Fences on or off. Off: with them the top placed at -86 to -169 ps and did
+# not route either, since more nets cross the band than it has tracks
+# (runs/11-band-regions).
+set band_fences 0
 set band_rounds 6
-set band_split 0.62
+set band_region_type EXCLUSIVE
 set band_vote 0.67
+set band_gap 30.0
+set band_split 0.62
 set band_net_pins 32
-set band_free_prefixes {u_strip. u_axil_regs. u_thr_pipe u_core_reset. u_axi_reset.}
+set band_free_prefixes {u_strip. u_axil_regs. u_core_reset. u_axi_reset.}
 
 # Fence of a register by its name, or "" for a free one
 proc band_fence_of {name} {
   if {[regexp {^u_slice_pipe(\d)\.} $name -> i]} {
     return slice$i
+  }
+  if {[regexp {^u_thr_pipe(\d)\.} $name -> i]} {
+    return north$i
   }
   if {[regexp {^u_pb_pipe(\d)\.} $name -> g]} {
     return group$g
@@ -69,7 +79,7 @@ proc band_is_free {name} {
 
 # Build the fences and fill them; returns the number of cells placed in them
 proc create_band_regions {} {
-  global macro_halo band_split band_vote band_rounds band_net_pins
+  global macro_halo band_split band_rounds band_net_pins band_region_type band_vote band_gap
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
 
@@ -84,6 +94,7 @@ proc create_band_regions {} {
     lappend slice_x [expr {[$box xMin] / double($units)}]
     set slice_width [expr {([$box xMax] - [$box xMin]) / double($units)}]
     set slice_y [expr {[$box yMin] / double($units)}]
+    set slice_height [expr {([$box yMax] - [$box yMin]) / double($units)}]
   }
 
   # Boxes, in microns
@@ -94,9 +105,26 @@ proc create_band_regions {} {
     set x0 [lindex $slice_x $i]
     dict set boxes slice$i [list $x0 [expr {$split + 0.5}] [expr {$x0 + $slice_width}] $top]
   }
+  set die [$block getDieArea]
+  set north0 [expr {$slice_y + $slice_height + $macro_halo + 0.5}]
+  set north1 [expr {[$die yMax] / double($units) - 1.0}]
+  for {set i 0} {$i < 8} {incr i} {
+    set x0 [lindex $slice_x $i]
+    dict set boxes north$i [list $x0 $north0 [expr {$x0 + $slice_width}] $north1]
+  }
+  # Between two groups' fences the band keeps a gap of band_gap for the
+  # logic that they share, centred on the channel between their slices
+  set channel [expr {[lindex $slice_x 1] - [lindex $slice_x 0] - $slice_width}]
+  set inset [expr {max(0.0, ($band_gap - $channel) / 2.0)}]
   for {set g 0} {$g < 4} {incr g} {
     set x0 [lindex $slice_x [expr {2 * $g}]]
     set x1 [expr {[lindex $slice_x [expr {2 * $g + 1}]] + $slice_width}]
+    if {$g > 0} {
+      set x0 [expr {$x0 + $inset}]
+    }
+    if {$g < 3} {
+      set x1 [expr {$x1 - $inset}]
+    }
     dict set boxes group$g [list $x0 1.0 $x1 [expr {$split - 0.5}]]
   }
 
@@ -153,35 +181,57 @@ proc create_band_regions {} {
     }
   }
 
-  # Logic by vote
+  # Logic by vote, round by round. A cell in no fence counts its fenced
+  # neighbours by crossbar group (a slice's port stage counts for the group
+  # under its slice, a thread-port stage for itself). It joins a group that
+  # holds at least two thirds of them, and there the fence of the most of
+  # them. A cell that no group wins, such as a multiplexer between two
+  # groups, stays free and is placed in the gap between their fences.
+  set column_of [dict create]
+  dict for {fence box} $boxes {
+    regexp {^(group|slice|north)(\d)$} $fence -> kind n
+    if {$kind eq "slice"} {
+      set n [expr {$n / 2}]
+    }
+    dict set column_of $fence [expr {$kind eq "north" ? "n$n" : "g$n"}]
+  }
   for {set round 1} {$round <= $band_rounds} {incr round} {
     set joined {}
     dict for {name list} $neighbours {
       if {[dict exists $fence_of $name] || [dict exists $free $name]} {
         continue
       }
-      set votes [dict create]
+      set columns [dict create]
+      set fences [dict create]
       set total 0
       foreach other $list {
         if {[dict exists $fence_of $other]} {
-          dict incr votes [dict get $fence_of $other]
+          set fence [dict get $fence_of $other]
+          dict incr columns [dict get $column_of $fence]
+          dict incr fences $fence
           incr total
         }
       }
-      if {$total == 0} {
-        continue
-      }
       set best ""
       set most 0
-      dict for {fence count} $votes {
+      dict for {column count} $columns {
         if {$count > $most} {
-          set best $fence
+          set best $column
           set most $count
         }
       }
-      if {$most >= $band_vote * $total} {
-        lappend joined $name $best
+      if {$best eq "" || $most < $band_vote * $total} {
+        continue
       }
+      set choice ""
+      set most 0
+      dict for {fence count} $fences {
+        if {[dict get $column_of $fence] eq $best && $count > $most} {
+          set choice $fence
+          set most $count
+        }
+      }
+      lappend joined $name $choice
     }
     foreach {name fence} $joined {
       dict set fence_of $name $fence
@@ -196,7 +246,7 @@ proc create_band_regions {} {
   dict for {fence box} $boxes {
     lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create $block band_$fence]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType $band_region_type
     odb::dbBox_create $region [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
       [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
     dict set groups $fence [odb::dbGroup_create $region band_$fence]
