@@ -364,6 +364,13 @@ repeaters at a shorter pitch. The first placement's global-route congestion
 sets the band's height, and the outline follows it. The band can grow to about
 88 um within 6:1. If it needs more, the strip is made longer, not taller.
 
+The global routes of run 11 found more than this count: up to 4,294 nets
+cross a cut in the middle of the band, against 4,476 tracks free of supply
+wires at 77 um, because inside a group each lane's beats and lines also
+cross the group to its slice registers and onward lanes. At 80% of the
+tracks the band would need about 110 um, which this strip's length does not
+allow within 6:1. This is open (see the README).
+
 Outline of the current netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -41,8 +41,10 @@ strip, where both crossbars cross::
       x_um       M2 nets/free       M4 nets/free       M6 nets/free    all_pct
        750      1371/1731          1379/1620           999/1125          83.8%
        850      1339/1731          1434/1620           964/1125          83.5%
-  [INFO GRT-9010] 191702 gcell edges exceed the adjusted capacity by 256090
-  tracks; all have free tracks.
+
+The router reported 191,702 gcell edges over the adjusted capacity, by
+256,090 tracks in all, each with free tracks left (its message is kept in
+``tools/logs/run04-top-congestion.txt``).
 
 No gcell edge is short of free tracks, so the band's 77.8 um hold the
 crossbars. The edges over the adjusted capacity eat into the quarter of each

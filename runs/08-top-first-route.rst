@@ -30,21 +30,19 @@ routes of run 6. On these figures the slices' clock pins sit near 430 ps, not
 Global and detailed routing
 ---------------------------
 
-The global routes closed without an edge over capacity, but they warned of
-the middle of the band::
+The router's messages quoted below in words are kept in
+``tools/logs/run08-top-route.txt``.
 
-  [WARNING GRT-9012] 10% of the die asks for more than detailed routing can
-  fill, up to 141% near (847.0, 77.5) um. With 53794 tracks over 115% and 156
-  gcell edges short of free tracks (0.6 tracks a crowded gcell), most such
-  dies close.
+The global routes closed without an edge over capacity, but they warned of
+the middle of the band: 10% of the die asked for more than detailed routing
+can fill, up to 141% near (847.0, 77.5) um, with 156 gcell edges short of
+free tracks, a case that the router rates as one that mostly closes.
 
 Slew repair on the global routes added about 30,000 repeaters (150,981
-cells). Detailed routing stopped after its first pass, in 8 minutes::
-
-  [WARNING DRT-9910] 797047 violations are left after 0 rounds; this layout
-  does not close.
-  [INFO DRT-9984] Why: 159354 nets met in far more places than rounds can
-  part.
+cells). Detailed routing stopped after its first pass, in 8 minutes, with
+797,047 violations left after no repair round, which the router judged a
+layout that does not close, because 159,354 nets met in far more places than
+rounds can part.
 
 Of the 452,745 shorts, 316,000 are on M6, all in the south band, and most lie
 between x = 500 and 900 um. The placer had drawn the slices' port stages and

@@ -116,10 +116,13 @@ group, each lane's beats cross the group to its slice registers and its
 onward lanes, and the multiplexers in the gaps add their inputs. The band of
 77 um offers 4,476 free tracks. With the band at 92 um (outline 1,388.3 x
 230.0 um, aspect 6.03, the tallest that stays within 6:1) the first global
-route came within reach ("8% of the die asks for more than detailed routing
-can fill ... most such dies close"), but slew repair on those routes added
+route came within reach (8% of the die over what detailed routing can fill,
+1,787 gcell edges short, rated as mostly closing), but slew repair on those routes added
 repeaters where the lanes cross the gaps, and the final global route stopped
-on congestion (GRT-0116).
+on congestion. Without that repair (a trial outside the flow) the final
+global route stopped too, with 3,802 nets to cross the edge of the area west
+of x = 1,006.6 um against 3,888 tracks. The router's messages are kept in
+``tools/logs/run11-top-route.txt``.
 
 Timing moved the other way: the taller band put the south band's and the
 north band's registers further from the slices and from the west end
@@ -127,12 +130,31 @@ north band's registers further from the slices and from the west end
 repair, on the event pipeline into the AXI4-Lite counters and the fill
 groups).
 
+The top without fences
+----------------------
+
+With the fences off (commit ``17d4e87``) the top of this run placed at
++64.8 ps with 120,221 cells (7.8% SLVT), and after its tree stood at
+-93.9 ps of setup and -146.5 ps of hold at SS (-109.8 ps at FF) before hold
+repair, with the slices' clock pins at 417.0 to 428.4 ps in the tree's
+session, as in run 10. Its global route finished (11% of the die over what
+detailed routing can fill, up to 144%, 16 gcell edges short), and slew
+repair there took it to 151,574 cells and an estimated -521.8 ps of setup.
+Detailed routing ended its first pass with 503,348 violations, 290,704 of
+them metal spacing on M6 and 71,878 on M4, spread over the band and crowded
+at its south edge, where the packet-buffer pins' nets, given M6 and M7 as
+long nets, climb from their M3 pins; after a second start the router stopped
+repairing, with 665,379 or more left.
+
 Open after this run
 -------------------
 
-- The top does not route in any variant. The committed flow keeps the fences
-  (two-thirds vote by group, 30 um gaps); see the README for the band height
-  it uses.
+- The top does not route in any variant. The fences stay in
+  ``regions.tcl`` (two-thirds vote by group, 30 um gaps), switched off, and
+  the flow places the top without them and with the band at 77 um, as in run
+  10 (commit ``17d4e87``). A band tall enough for the crossings measured here
+  (about 110 um at 80% of the tracks) takes the outline below 6:1 unless the
+  strip grows longer.
 - The fill groups' arbitration across a pair of slices needs a registered
   decision in the RTL (an arbiter per slice fed by registered candidates), and
   the band needs fewer crossings than it now has; neither is done.

@@ -35,4 +35,13 @@ Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps) 
 10   hdr_slice sign-off           9b59e12    +9.0          0          +10.9 (FF)   n/a       0          65,219     10-sram-clock-buffers
 10   hdrcache placement           9b59e12    +66.6         0          n/a          n/a       n/a        120,835    10-sram-clock-buffers
 10   hdrcache clock tree          9b59e12    -88.9         -192       -132.3 (SS)  n/a       n/a        n/a        10-sram-clock-buffers
+11   hdr_slice detailed route     9c3370d    +2.2          0          +19.8 (SS)   0         0          65,219     11-band-regions
+11   hdr_slice sign-off           f572fc3    +9.0          0          +10.9 (FF)   n/a       0          65,219     11-band-regions
+11   hdrcache placement, fences   f572fc3 to -31.3 to      -201 to    n/a          n/a       n/a        n/a        11-band-regions
+                                  20e98c6    -1,142.5      -2,748,724
+11   hdrcache placement           17d4e87    +64.8         0          n/a          n/a       n/a        120,221    11-band-regions
+11   hdrcache clock tree          17d4e87    -93.9         -5,633     -146.5 (SS)  n/a       n/a        n/a        11-band-regions
+11   hdrcache global route        17d4e87    -521.8 (est.) -419,660   -237.0 (SS)  16 edges  n/a        151,574    11-band-regions
+11   hdrcache detailed route      17d4e87    n/a           n/a        n/a          n/a       503,348    151,574    11-band-regions
+12   hdr_slice sign-off           3ff653c    +9.0          0          +10.9 (FF)   n/a       0          65,219     12-slice-signoff
 ==== ============================ ========== ============= ========== ============ ========= ========== ========== =================

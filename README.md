@@ -14,50 +14,54 @@ at its west end.
 
 ![Placed top](doc/images/hdrcache_placed.png)
 
-**Status: not signed off.** The slice is routed to GDS and has had three
-whole sign-off runs. In the latest (run 10) every check passed but `record`,
-which failed only on a pending row that the run had read before the row was
-removed. The top is placed and its clock tree is built, but it does not
-route: detailed routing stopped with 797,047 violations, short of M6 tracks in
-the middle of the south band, where the placer packs both crossbars (run 8).
-Placing the crossbars as the plan does needs an RTL change in their groups
-first, so RTL freeze is not declared. Figures come from the runs in
-[runs/](runs/runs.rst): run 10 is the build of commit `9b59e12` with the
-slice's whole sign-off run, and run 8 the top's routing of an earlier build
-(commit `33d3894`). A clean-clone CI run of commit `6eb2a78`, which builds
-the same layout, gave the equivalence and scan figures.
+**Status: the slice is signed off, the top is not.** The slice is routed to
+GDS, and its whole sign-off run 12 (commit `3ff653c`) ended with SIGNOFF PASS,
+27 checks passed. The top
+is placed and its clock tree is built, but it does not route: more nets cross
+the middle of the south band (up to 4,294) than the band has tracks (4,476 at
+77 um), wherever its units stand. Placed as the plan places them, in fences
+under their slices, the top misses setup by 31 to 169 ps and its global
+route stops on congestion even with the band at 92 um (run 11); left free,
+the placer packs both crossbars into the middle of the strip and detailed
+routing stops with 797,047 violations (run 8). RTL freeze is not declared.
+Figures come from the runs in [runs/](runs/runs.rst): run 12 is the slice's
+latest whole sign-off run, run 11 the rebuild of both levels on a replaced
+machine (commit `9c3370d` for the slice, `17d4e87` for the top) with the
+fence trials, and run 8 the top's only detailed route (commit `33d3894`). A
+clean-clone CI run of commit `6eb2a78`, whose slice is the same layout, gave
+the equivalence and scan figures.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS, slice, all modes and corners | >= 0 | +9.0 ps, sign-off (paths through the SRAMs are estimates: typical-only views) | 10 |
-| Hold WNS, slice, all modes and corners | >= 0 | +10.9 ps, sign-off | 10 |
-| Setup WNS, top, `func`, SS | >= 0 | +66.6 ps placed, -88.9 ps after the tree; not routed | 10 |
-| Hold WNS, top | >= 0 | -132.3 ps after the tree, before hold repair; not routed | 10 |
-| Top routing | no violation | 797,047 violations after the first pass: **missed** | 8 |
-| SLVT share | <= 25% of cells | 22.1% slice (routed), 6.3% top (placed) | 10 |
+| Setup WNS, slice, all modes and corners | >= 0 | +9.0 ps, sign-off (paths through the SRAMs are estimates: typical-only views) | 12 |
+| Hold WNS, slice, all modes and corners | >= 0 | +10.9 ps, sign-off | 12 |
+| Setup WNS, top, `func`, SS | >= 0 | +64.8 ps placed, -93.9 ps after the tree; -31.3 to -1,142.5 ps placed in fences; not routed | 11 |
+| Hold WNS, top | >= 0 | -146.5 ps (SS) after the tree, before hold repair; not routed | 11 |
+| Top routing | no violation | 503,348 violations after the first pass of detailed routing (797,047 in run 8); in fences, the global route stops on congestion: **missed** | 8, 11 |
+| SLVT share | <= 25% of cells | 22.1% slice (routed), 7.8% top (placed) | 10, 11 |
 | Hold buffers | < 7% of cell area, aim 5% | 5.02% slice (routed), over the aim; top 0.00% before its hold repair | 10 |
 | Slice clock insertion | <= 200 ps | 244.3 ps at the latest register, derated (sign-off's mean latency 205.0 ps): **missed** | 10 |
-| Clock at a slice pin | <= 450 ps | 416.5 to 428.8 ps in the tree's session; trunk legs extract at 44 to 50 ps a 200 um stage; not measured on a routed top | 8, 10 |
+| Clock at a slice pin | <= 450 ps | 417.0 to 428.4 ps in the tree's session; trunk legs extract at 44 to 50 ps a 200 um stage; not measured on a routed top | 8, 11 |
 | Insertion delay, skew, flat | <= 650 ps, <= 120 ps | not measured: the top is not routed | - |
-| Port register skew, slice | 5% of the period | 22.6 ps, sign-off | 10 |
+| Port register skew, slice | 5% of the period | 22.6 ps, sign-off (run 12 passed the same check) | 10, 12 |
 | Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off (run 9 had two SRAM clock-buffer inputs at 173 and 145 ps) | 10 |
-| Power, slice, workload | none | 48.84 mW (estimate: the SRAMs' power is the 5 mW the limits state) | 10 |
-| Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off (3.32% before the edge rows were left empty) | 10 |
+| Power, slice, workload | none | 48.84 mW (estimate: the SRAMs' power is the 5 mW the limits state) | 12 |
+| Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off (3.32% before the edge rows were left empty); run 12 passed the same check | 10, 12 |
 | Static IR drop, top share | 2% | not run | - |
-| B0 exposure, slice | <= 1.5% of instances | 0.07% (43 nets over 90 ps, no hold endpoint under 5 ps) | 10 |
+| B0 exposure, slice | <= 1.5% of instances | 0.07% (43 of 65,223 instances: nets over 90 ps, no hold endpoint under 5 ps), on the sign-off run's parasitics | 12 |
 | B0 exposure, top | <= 1.5% of instances | not measured: the top is not routed | - |
 | Read latency | <= 8 cycles | 7 cycles | bench |
 | Slice lines per cycle | >= 1.0 | 1.0 | bench |
 | Commit lines per cycle | >= 1.0 | 1.0 | bench |
 | Write-back lines per cycle | >= 4.0 | 4.0 | bench |
-| Coverage, mutants | 90% lines and branches; sign-off's mutant rates | passed at both levels; survivors listed below | 10 |
+| Coverage, mutants | 90% lines and branches; sign-off's mutant rates | slice: both passed in sign-off run 12; top: mutants passed in run 11 (commit `f572fc3`), coverage in the CI of `6eb2a78`; survivors listed below | 12, 11 |
 | Equivalence with the RTL | proved | slice's routed netlist and top's netlist after its tree proved | CI of `6eb2a78` |
 | Scan chains, shift simulation | every chain shifts | slice 4 chains, 12,376 flops; top 8 chains, 135,644 flops through the slices | CI of `6eb2a78` |
 | Four-state control outputs after reset | none unknown | none in 370 cycles on RTL, synthesized and layout netlists | CI of `6eb2a78` |
-| Cells | 1.5 x 68,000 a level | slice 45,319, top 91,709 synthesized | 10 |
-| Outline | aspect 6:1 to 7:1 | 1,388.3 x 214.9 um (6.46:1, 298,370 um2), slice 158.5 x 123.9 um; not frozen | 10 |
+| Cells | 1.5 x 68,000 a level | slice 45,319, top 91,858 synthesized | 12, 11 |
+| Outline | aspect 6:1 to 7:1 | 1,388.3 x 214.9 um (6.46:1, 298,370 um2), slice 158.5 x 123.9 um; not frozen | 11 |
 
 ## Closed and open
 
@@ -71,20 +75,24 @@ Closed:
 - Constraints by mode (`constraints/`), synthesis and equivalence of both
   levels, scan swap and stitching, clock trees, power grids.
 - The slice: placed, routed with no router violations, views for each corner
-  in a session of its own, GDS; in run 10 every sign-off check passed but
-  `record` (see above): IR drop, port skew, electrical, slack, DRC, LVS,
+  in a session of its own, GDS, and signed off: SIGNOFF PASS in run 12, 27
+  checks passed (IR drop, port skew, electrical, slack, DRC, LVS,
   equivalence, crossings, power, gate-level simulation, coverage, mutants and
-  the timing-constraint checks among them.
+  the timing-constraint checks among them; `runs/excerpts/`). Its own
+  targets that the command does not judge are listed below where open.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's routing (run 8). With the crossbars packed in the middle of the
-  strip, M6 runs out there. Placed as the plan places them, each fill group's
-  one-cycle select from its lanes' heads misses setup by 305 to 545 ps at
-  placement. The groups need a registered decision (the head decoded for
-  the group's slices when it is pushed, and the select taken from a
-  register) before the band can be placed as planned. CI takes the top
-  through its clock tree only, so the CI does not yet route the top.
+- The top's routing (runs 8 and 11). Up to 4,294 nets cross a cut of the
+  south band, against the plan's 2,480 and 4,476 free tracks at 77 um. In
+  fences under their slices (`flow/hdrcache/regions.tcl`, switched off) the
+  fill groups' arbitration across a pair of slices misses setup, and the
+  global route stops on congestion even with the band at 92 um, the tallest
+  within 6:1; without fences the placer packs the crossbars into the middle
+  and detailed routing fails there. What is left to try: an arbiter per
+  slice with registered candidates in the fill groups, fewer nets across the
+  band, and a longer strip to allow a taller band. CI takes the top through
+  its clock tree only.
 - With it: the top's sign-off run, flat timing and clock checks, the top's
   IR drop and B0 exposure, the clock at the slices' pins on extracted wires,
   and RTL freeze. The outline above is the current netlists', not frozen.
@@ -99,17 +107,20 @@ Open, each with its figure in `signoff/pending`:
   windows and a fill rewrites it first; mutant 95 (`evt_line` pulsing during
   the slice's reset) reaches only the LINES counter, which is cleared in
   exactly those cycles. Neither is proved by a tool.
-- The top's mutant draw leaves mutants 6, 25, 94 and 107 alive. Three are
-  argued unobservable at the pins, without a tool proof: 25 changes only the
-  reset value of a window's `head_end`, which no reader sees before a
-  descriptor rewrites it; 94 loads `s3_op` in cycles in which `s3_valid` is
-  low, and every reader of `s3_op` is gated by `s3_valid`; 107 raises a
-  slice's ready outputs one edge early after reset, while the port stages in
-  front of it are still clearing and offer nothing. Mutant 6 flips bit 83 of
-  the second entry of slice 2's fill queue. A hand-made copy of it fails the
-  `workload`, `random` and `ops` runs, and a new check in the `ops` run passes
-  every fill data bit through both entries of every queue, yet sign-off's own
-  draw of mutant 6 still survives. Why is not understood, and it stays open.
+- The top's mutant draw leaves mutants 6, 25, 94 and 107 alive; the
+  mutants check passes with them. Mutant 6 is out of the bench's reach: in
+  the netlist that the command mutates, the per-bit read multiplexer of slice
+  2's fill queue is built as a chain of ever wider multiplexers of which each
+  passes on only its top bit, and the mutant inverts bit 83 of the 110-bit one,
+  whose bit 109 alone is read. Its run logs and a rerun of the command's own
+  mutated model on the `ops`, `workload` and `random` runs pass, while a
+  hand-made inversion of the queue's bit 83 fails all three. Three are argued
+  unobservable at the pins, without a tool proof: 25 changes only the reset
+  value of a window's `head_end`, which no reader sees before a descriptor
+  rewrites it; 94 loads `s3_op` in cycles in which `s3_valid` is low, and
+  every reader of `s3_op` is gated by `s3_valid`; 107 raises a slice's ready
+  outputs one edge early after reset, while the port stages in front of it
+  are still clearing and offer nothing.
 
 The sign-off limits in `signoff/*.limits.toml` set 68,000 cells for each
 level; the requirements estimate 34,000. Both levels synthesize above
