@@ -12,9 +12,13 @@ set south_band 77.0
 set scan_chains 8
 set aspect_goal 6.5
 
-# Long nets and the layers that repeaters are spaced for. Crossbar hops of
-# 250 um and more go on M6 and M7, the rest of the long nets on M4 and above.
-set long_net_layers {{250 M6-M7} {100 M4-M7}}
+# Long nets and the layers that repeaters are spaced for. Long nets keep the
+# router's own layer choice: held to M6 and M7 (hops of 250 um and more) or
+# M4 to M7 (100 um and more), 3,284 and 5,407 nets of the top asked more of
+# M6, the band's fastest east-west layer with 1,125 free tracks at a cut,
+# than it has, and detailed routing stopped with 503,348 violations, 290,704
+# of them spacing on M6 (run 11).
+set long_net_layers {}
 set repeater_layers {M6 M7}
 
 # Setup repair only sizes cells and swaps pins and flavours. The top's misses
