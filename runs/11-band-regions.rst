@@ -51,7 +51,11 @@ crossbar group with its packet-buffer port stage and the lanes that it pops
 under its pair of slices (lower part), each thread-port stage above its
 slice. Registers join by name; the synthesized netlist names only registers,
 so the logic joins by a vote of its neighbours. The variants, each a
-placement of the top of commit ``f572fc3`` or later, at the slow corner:
+placement of the top of commit ``f572fc3`` or later, at the slow corner.
+Those marked * ran from a copy of the flow's scripts outside make, and so
+without the tool hooks that make names: long nets then keep the router's
+own layer choice, and repairs leave the nets of ports under case analysis
+unbuffered.
 
 ===================================================== ========= =========== ==========================================
 Variant                                               WNS (ps)  TNS (ps)    Global-route congestion
@@ -62,12 +66,12 @@ All registers; logic by two-thirds vote; pop register -93.8     -372        not 
 by the pushing group
 Pop register by the popping group (``20e98c6``)       -31.3     -201        21% of the die over, 67,355 edges short
 Logic by plurality; thread stages fenced              -159.7    -21,635     20% over, 81,994 edges short
-Logic by its loads                                    -60.4     -4,989      23% over, 260,075 edges short
-Logic by group, loads and drivers, plurality          -490.5    -73,835     not routed
-Inclusive regions, registers only                     -1,142.5  -2,748,724  not routed
+Logic by its loads *                                  -60.4     -4,989      23% over, 260,075 edges short
+Logic by group, loads and drivers, plurality *        -490.5    -73,835     not routed
+Inclusive regions, registers only *                   -1,142.5  -2,748,724  not routed
 Logic by group, two-thirds vote, 30 um gaps           -86.4     -10,773     19% over, 7,499 edges short
-Fences under single slices                            -223.9    -38,765     not routed
-Two-thirds vote by group, band of 92 um               -168.8    -36,318     8% over, 1,787 edges short; after
+Fences under single slices *                          -223.9    -38,765     not routed
+Two-thirds vote by group, band of 92 um *             -168.8    -36,318     8% over, 1,787 edges short; after
                                                                             slew repair 16% over, 22,758 short
 ===================================================== ========= =========== ==========================================
 
@@ -146,13 +150,30 @@ at its south edge, where the packet-buffer pins' nets, given M6 and M7 as
 long nets, climb from their M3 pins; after a second start the router stopped
 repairing, with 665,379 or more left.
 
+Long nets held to M6 and M7
+---------------------------
+
+The flow gave every net that spans 250 um or more M6 and M7 as its layers,
+and every other net of 100 um or more M4 to M7: 3,284 and 5,407 nets of the
+top. M7 runs north-south, so the first group's east-west wiring had M6
+alone, which offers 1,125 free tracks across the band at a cut, and the
+router's spacing violations on M6 are the mark of that. A trial outside the
+flow (marked * above: the tool hooks, and with them the layer assignment,
+were not loaded) placed the same top with no layer held, at -142.2 ps. Its
+global route finished with 1,128 gcell edges short, and detailed routing
+went from 82,064 violations after its first pass to 73,401, 21,439, 11,940
+and 6,203 in the next four, still falling when it was stopped to free the
+machine. Commit ``17be417`` leaves long nets to the router's own layer
+choice in the flow.
+
 Open after this run
 -------------------
 
-- The top does not route in any variant. The fences stay in
+- The top does not route in any variant of this run. The fences stay in
   ``regions.tcl`` (two-thirds vote by group, 30 um gaps), switched off, and
   the flow places the top without them and with the band at 77 um, as in run
-  10 (commit ``17d4e87``). A band tall enough for the crossings measured here
+  10 (commit ``17d4e87``), and since commit ``17be417`` with no layers held
+  for long nets. A band tall enough for the crossings measured here
   (about 110 um at 80% of the tracks) takes the outline below 6:1 unless the
   strip grows longer.
 - The fill groups' arbitration across a pair of slices needs a registered

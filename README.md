@@ -22,8 +22,12 @@ the middle of the south band (up to 4,294) than the band has tracks (4,476 at
 77 um), wherever its units stand. Placed as the plan places them, in fences
 under their slices, the top misses setup by 31 to 169 ps and its global
 route stops on congestion even with the band at 92 um (run 11); left free,
-the placer packs both crossbars into the middle of the strip and detailed
-routing stops with 797,047 violations (run 8). RTL freeze is not declared.
+the placer packs both crossbars into the middle of the strip, and detailed
+routing stopped with 797,047 violations (run 8) and 503,348 (run 11), most
+of them on M6, to which the flow held every net of 250 um and more. A trial
+without that hold came down to 6,203 violations in five passes, and the flow
+now leaves long nets to the router (commit `17be417`). RTL freeze is not
+declared.
 Figures come from the runs in [runs/](runs/runs.rst): run 12 is the slice's
 latest whole sign-off run, run 11 the rebuild of both levels on a replaced
 machine (commit `9c3370d` for the slice, `17d4e87` for the top) with the
@@ -88,11 +92,15 @@ Open, each with its figure in `signoff/pending`:
   fences under their slices (`flow/hdrcache/regions.tcl`, switched off) the
   fill groups' arbitration across a pair of slices misses setup, and the
   global route stops on congestion even with the band at 92 um, the tallest
-  within 6:1; without fences the placer packs the crossbars into the middle
-  and detailed routing fails there. What is left to try: an arbiter per
-  slice with registered candidates in the fill groups, fewer nets across the
-  band, and a longer strip to allow a taller band. CI takes the top through
-  its clock tree only.
+  within 6:1; without fences the placer packs the crossbars into the middle,
+  and detailed routing failed there while the flow held long nets to M6 and
+  M7 (run 11). Without that hold a trial routed down to 6,203 violations in
+  five passes; the flow has left long nets to the router since commit
+  `17be417`, at the cost of setup at placement (-142.2 ps in the trial).
+  What is left to try: the route to its end, an arbiter per slice with
+  registered candidates in the fill groups, fewer nets across the band, and
+  a longer strip to allow a taller band. CI takes the top through its clock
+  tree only.
 - With it: the top's sign-off run, flat timing and clock checks, the top's
   IR drop and B0 exposure, the clock at the slices' pins on extracted wires,
   and RTL freeze. The outline above is the current netlists', not frozen.
