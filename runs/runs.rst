@@ -44,4 +44,9 @@ Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps) 
 11   hdrcache global route        17d4e87    -521.8 (est.) -419,660   -237.0 (SS)  16 edges  n/a        151,574    11-band-regions
 11   hdrcache detailed route      17d4e87    n/a           n/a        n/a          n/a       503,348    151,574    11-band-regions
 12   hdr_slice sign-off           3ff653c    +9.0          0          +10.9 (FF)   n/a       0          65,219     12-slice-signoff
+13   hdr_slice detailed route     17be417    +2.2          0          +19.8 (SS)   0         0          65,219     13-top-route-free-layers
+13   hdrcache placement           17be417    -142.2        -1,862     n/a          n/a       n/a        120,280    13-top-route-free-layers
+13   hdrcache clock tree          17be417    -199.9        -31,894    -147.1 (SS)  n/a       n/a        n/a        13-top-route-free-layers
+13   hdrcache global route        17be417    -450.5 (est.) -227,729   -191.0 (SS)  1,128 ed. n/a        151,511    13-top-route-free-layers
+13   hdrcache detailed route      17be417    n/a           n/a        n/a          n/a       1,449   151,511    13-top-route-free-layers
 ==== ============================ ========== ============= ========== ============ ========= ========== ========== =================

@@ -16,24 +16,26 @@ at its west end.
 
 **Status: the slice is signed off, the top is not.** The slice is routed to
 GDS, and its whole sign-off run 12 (commit `3ff653c`) ended with SIGNOFF PASS,
-27 checks passed. The top
-is placed and its clock tree is built, but it does not route: more nets cross
-the middle of the south band (up to 4,294) than the band has tracks (4,476 at
-77 um), wherever its units stand. Placed as the plan places them, in fences
-under their slices, the top misses setup by 31 to 169 ps and its global
-route stops on congestion even with the band at 92 um (run 11); left free,
-the placer packs both crossbars into the middle of the strip, and detailed
-routing stopped with 797,047 violations (run 8) and 503,348 (run 11), most
-of them on M6, to which the flow held every net of 250 um and more. A trial
-without that hold came down to 6,203 violations in five passes, and the flow
-now leaves long nets to the router (commit `17be417`). RTL freeze is not
-declared.
-Figures come from the runs in [runs/](runs/runs.rst): run 12 is the slice's
-latest whole sign-off run, run 11 the rebuild of both levels on a replaced
+27 checks passed. The top is placed and its clock tree is built, but it is
+not yet routed. Its south band is tight: up to 4,294 nets cross its middle,
+against 4,476 free tracks at 77 um (run 11). Placed as the plan places them,
+in fences under their slices, the top misses setup by 31 to 169 ps and its
+global route stops on congestion even with the band at 92 um (run 11). Left
+free, the placer packs both crossbars into the middle of the strip, and
+detailed routing stopped with 797,047 violations (run 8) and 503,348 (run
+11), most of them on M6, to which the flow held every net of 250 um and
+more. The flow now leaves long nets to the router (commit `17be417`), and
+run 13's detailed route came down from 82,294 violations to 1,449 in
+eight passes, still falling when the session's time ran out; there is no
+routed database yet, and setup at placement fell to -142.2 ps.
+RTL freeze is not declared.
+Figures come from the runs in [runs/](runs/runs.rst): run 13 is the build of
+commit `17be417` with the top's detailed route, run 12 the slice's latest
+whole sign-off run, run 11 the rebuild of both levels on a replaced
 machine (commit `9c3370d` for the slice, `17d4e87` for the top) with the
-fence trials, and run 8 the top's only detailed route (commit `33d3894`). A
-clean-clone CI run of commit `6eb2a78`, whose slice is the same layout, gave
-the equivalence and scan figures.
+fence trials and a detailed route, and run 8 the top's first detailed route
+(commit `33d3894`). A clean-clone CI run of commit `83f6978` (61 minutes,
+passed) gave the equivalence, scan and four-state figures.
 
 ## Targets and results
 
@@ -41,13 +43,13 @@ the equivalence and scan figures.
 |---|---|---|---|
 | Setup WNS, slice, all modes and corners | >= 0 | +9.0 ps, sign-off (paths through the SRAMs are estimates: typical-only views) | 12 |
 | Hold WNS, slice, all modes and corners | >= 0 | +10.9 ps, sign-off | 12 |
-| Setup WNS, top, `func`, SS | >= 0 | +64.8 ps placed, -93.9 ps after the tree; -31.3 to -1,142.5 ps placed in fences; not routed | 11 |
-| Hold WNS, top | >= 0 | -146.5 ps (SS) after the tree, before hold repair; not routed | 11 |
-| Top routing | no violation | 503,348 violations after the first pass of detailed routing (797,047 in run 8); in fences, the global route stops on congestion: **missed** | 8, 11 |
-| SLVT share | <= 25% of cells | 22.1% slice (routed), 7.8% top (placed) | 10, 11 |
+| Setup WNS, top, `func`, SS | >= 0 | -142.2 ps placed, -199.9 ps after the tree (+64.8 and -93.9 ps with long nets held to M6 and M7, run 11; -31.3 to -1,142.5 ps placed in fences); not routed | 13, 11 |
+| Hold WNS, top | >= 0 | -147.1 ps (SS) after the tree, before hold repair; not routed | 13 |
+| Top routing | no violation | 1,449 violations after eight passes of detailed routing, still falling when stopped (503,348 with long nets held to M6 and M7 in run 11, 797,047 in run 8); in fences, the global route stops on congestion: **missed** | 13, 11, 8 |
+| SLVT share | <= 25% of cells | 22.1% slice (routed), 13.5% top (placed) | 11, 13 |
 | Hold buffers | < 7% of cell area, aim 5% | 5.02% slice (routed), over the aim; top 0.00% before its hold repair | 10 |
 | Slice clock insertion | <= 200 ps | 244.3 ps at the latest register, derated (sign-off's mean latency 205.0 ps): **missed** | 10 |
-| Clock at a slice pin | <= 450 ps | 417.0 to 428.4 ps in the tree's session; trunk legs extract at 44 to 50 ps a 200 um stage; not measured on a routed top | 8, 11 |
+| Clock at a slice pin | <= 450 ps | 416.7 to 426.5 ps in the tree's session; trunk legs extract at 44 to 50 ps a 200 um stage; not measured on a routed top | 8, 13 |
 | Insertion delay, skew, flat | <= 650 ps, <= 120 ps | not measured: the top is not routed | - |
 | Port register skew, slice | 5% of the period | 22.6 ps, sign-off (run 12 passed the same check) | 10, 12 |
 | Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off (run 9 had two SRAM clock-buffer inputs at 173 and 145 ps) | 10 |
@@ -61,9 +63,9 @@ the equivalence and scan figures.
 | Commit lines per cycle | >= 1.0 | 1.0 | bench |
 | Write-back lines per cycle | >= 4.0 | 4.0 | bench |
 | Coverage, mutants | 90% lines and branches; sign-off's mutant rates | slice: both passed in sign-off run 12; top: mutants passed in run 11 (commit `f572fc3`), coverage in the CI of `6eb2a78`; survivors listed below | 12, 11 |
-| Equivalence with the RTL | proved | slice's routed netlist and top's netlist after its tree proved | CI of `6eb2a78` |
-| Scan chains, shift simulation | every chain shifts | slice 4 chains, 12,376 flops; top 8 chains, 135,644 flops through the slices | CI of `6eb2a78` |
-| Four-state control outputs after reset | none unknown | none in 370 cycles on RTL, synthesized and layout netlists | CI of `6eb2a78` |
+| Equivalence with the RTL | proved | slice's routed netlist and top's netlist after its tree proved | CI of `83f6978` |
+| Scan chains, shift simulation | every chain shifts | slice 4 chains, 12,376 flops; top 8 chains, 135,668 flops through the slices | CI of `83f6978` |
+| Four-state control outputs after reset | none unknown | none in 370 cycles on RTL, synthesized and layout netlists | CI of `83f6978` |
 | Cells | 1.5 x 68,000 a level | slice 45,319, top 91,858 synthesized | 12, 11 |
 | Outline | aspect 6:1 to 7:1 | 1,388.3 x 214.9 um (6.46:1, 298,370 um2), slice 158.5 x 123.9 um; not frozen | 11 |
 
@@ -94,13 +96,13 @@ Open, each with its figure in `signoff/pending`:
   global route stops on congestion even with the band at 92 um, the tallest
   within 6:1; without fences the placer packs the crossbars into the middle,
   and detailed routing failed there while the flow held long nets to M6 and
-  M7 (run 11). Without that hold a trial routed down to 6,203 violations in
-  five passes; the flow has left long nets to the router since commit
-  `17be417`, at the cost of setup at placement (-142.2 ps in the trial).
-  What is left to try: the route to its end, an arbiter per slice with
-  registered candidates in the fill groups, fewer nets across the band, and
-  a longer strip to allow a taller band. CI takes the top through its clock
-  tree only.
+  M7 (run 11). The flow has left long nets to the router since commit
+  `17be417`: run 13's route fell to 1,449 violations and was stopped
+  still falling, and setup at placement is -142.2 ps. Next: the route to its
+  end and its repair on extracted wires, repeaters spaced for the layers
+  that long nets now get, and, if the band still limits, an arbiter per
+  slice with registered candidates in the fill groups or a longer strip for
+  a taller band. CI takes the top through its clock tree only.
 - With it: the top's sign-off run, flat timing and clock checks, the top's
   IR drop and B0 exposure, the clock at the slices' pins on extracted wires,
   and RTL freeze. The outline above is the current netlists', not frozen.
