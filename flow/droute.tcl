@@ -19,6 +19,10 @@ set route_options [list -output_drc $report_dir/5_2_route.drc.rpt -verbose 1]
 if {![run_hook trunk_first_route $first_nets $route_options]} {
   detailed_route {*}$route_options
 }
+# Keep the routed database ahead of its repair, so that a repair can start
+# again from it without routing anew
+write_db $block_dir/5_2_droute.odb
+puts "Saved $block_dir/5_2_droute.odb"
 
 # Repair what the routed wires break, slew to B0's limit and hold at both
 # corners, then route the changes
