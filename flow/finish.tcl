@@ -11,6 +11,25 @@ read_constraints_after_tree
 # Write the routed layout before extraction, which drops the router's patches
 set report_dir $block_dir/reports
 check_placement
+
+# Cells and nets share one name space in a Verilog module, so a net that
+# bears a cell's name (the top's trunk nets bear their buffers' names) makes
+# the netlist unreadable to other tools: give such nets a suffix
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} {
+    continue
+  }
+  set new_name ${name}_net
+  if {[$block findNet $new_name] ne "NULL"} {
+    error "cannot rename net $name: $new_name is taken"
+  }
+  $net rename $new_name
+  incr renamed
+}
+puts "Renamed $renamed nets that bore a cell's name"
 report_utilization $report_dir/6_final.util.rpt
 save_stage final
 write_def $block_dir/final.def

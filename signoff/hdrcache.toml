@@ -1,5 +1,7 @@
 include = ["signoff/hdrcache.limits.toml", "signoff/hdrcache.power.toml"]
 design = "design.json"
+# The top holds about 150,000 cells and eight slices: every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/hdrcache/synth/synth.v"
