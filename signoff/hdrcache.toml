@@ -58,3 +58,15 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the synchronizers, and the tester drives both resets with the shift clock"
+
+# AXI4-Lite: registers are 32 bits wide on 4-byte boundaries, protection is ignored, and every
+# response is OKAY (Phecda-HdrCache interface, AXI4-Lite registers; the port table)
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot*", "s_axi_arprot*"]
+reason = "the two low address bits select a byte within a 32-bit register, which every access reads or writes whole, and the protection bits are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp*", "s_axi_rresp*"]
+reason = "every AXI4-Lite response is OKAY (00): the register file has no error or exclusive response"
