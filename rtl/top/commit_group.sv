@@ -91,10 +91,10 @@ module commit_group #(
         rotated_down[n] = 1'b1;
       end
     end
-    for (int n = 0; n < 4; n++) begin
-      first_up[(32'(pointer_q) + n) % 4] = rotated_up[n];
-      first_down[(32'(pointer_q) + n) % 4] = rotated_down[n];
-    end
+    // Rotate both back by the pointer, as whole vectors: an assignment to a bit at a computed
+    // index reads to some tools as a loop through the vector
+    first_up = 4'({rotated_up, rotated_up} << pointer_q >> 4);
+    first_down = 4'({rotated_down, rotated_down} << pointer_q >> 4);
   end
 
   // Grants are made one cycle ahead, because stage_take comes from a register. A slice whose
