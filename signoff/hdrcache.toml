@@ -53,11 +53,8 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and meets a two-stage synchronizer on its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the synchronizers, and the tester drives both resets with the shift clock"
+# The shift mode only shifts the scan chains, which the crossing search leaves out, so the
+# resets need no entry of their own there
 
 # AXI4-Lite: registers are 32 bits wide on 4-byte boundaries, protection is ignored, and every
 # response is OKAY (Phecda-HdrCache interface, AXI4-Lite registers; the port table)
