@@ -48,5 +48,14 @@ Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps) 
 13   hdrcache placement           17be417    -142.2        -1,862     n/a          n/a       n/a        120,280    13-top-route-free-layers
 13   hdrcache clock tree          17be417    -199.9        -31,894    -147.1 (SS)  n/a       n/a        n/a        13-top-route-free-layers
 13   hdrcache global route        17be417    -450.5 (est.) -227,729   -191.0 (SS)  1,128 ed. n/a        151,511    13-top-route-free-layers
-13   hdrcache detailed route      17be417    n/a           n/a        n/a          n/a       1,449   151,511    13-top-route-free-layers
+13   hdrcache detailed route      17be417    n/a           n/a        n/a          n/a       1,449      151,511    13-top-route-free-layers
+14   hdr_slice detailed route     9fb0f7f    +2.2          0          +19.8 (SS)   0         0          65,219     14-top-routed
+14   hdr_slice sign-off           9fb0f7f    +9.0          0          +10.9 (FF)   n/a       0          65,219     14-top-routed
+14   hdrcache placement           9fb0f7f    -142.2        -1,862     n/a          n/a       n/a        120,280    14-top-routed
+14   hdrcache placement, port     trial      -102.2 to     -3,820 to  n/a          n/a       n/a        134,870 to 14-top-routed
+     fences                                  -136.5        -1,679                                       138,220
+14   hdrcache global route        9fb0f7f    -450.5 (est.) -227,729   -191.0 (SS)  1,128 ed. n/a        151,511    14-top-routed
+14   hdrcache detailed route      9fb0f7f    -316.5        -120,333   -155.3 (SS)  n/a       705        151,511    14-top-routed
+14   hdrcache sign-off, in groups 57e4679    -373.2        -126,600   -159.0 (SS)  n/a       not ended  151,511    14-top-routed
+14   hdrcache placed, RTL fixes   8bc876e    -200.0        -3,642     n/a          n/a       n/a        n/a        14-top-routed
 ==== ============================ ========== ============= ========== ============ ========= ========== ========== =================

@@ -14,60 +14,64 @@ at its west end.
 
 ![Placed top](doc/images/hdrcache_placed.png)
 
-**Status: the slice is signed off, the top is not.** The slice is routed to
-GDS, and its whole sign-off run 12 (commit `3ff653c`) ended with SIGNOFF PASS,
-27 checks passed. The top is placed and its clock tree is built, but it is
-not yet routed. Its south band is tight: up to 4,294 nets cross its middle,
-against 4,476 free tracks at 77 um (run 11). Placed as the plan places them,
-in fences under their slices, the top misses setup by 31 to 169 ps and its
-global route stops on congestion even with the band at 92 um (run 11). Left
-free, the placer packs both crossbars into the middle of the strip, and
-detailed routing stopped with 797,047 violations (run 8) and 503,348 (run
-11), most of them on M6, to which the flow held every net of 250 um and
-more. The flow now leaves long nets to the router (commit `17be417`), and
-run 13's detailed route came down from 82,294 violations to 1,449 in
-eight passes, still falling when the session's time ran out; there is no
-routed database yet, and setup at placement fell to -142.2 ps.
-RTL freeze is not declared.
-Figures come from the runs in [runs/](runs/runs.rst): run 13 is the build of
-commit `17be417` with the top's detailed route, run 12 the slice's latest
-whole sign-off run, run 11 the rebuild of both levels on a replaced
-machine (commit `9c3370d` for the slice, `17d4e87` for the top) with the
-fence trials and a detailed route, and run 8 the top's first detailed route
-(commit `33d3894`). A clean-clone CI run of commit `83f6978` (61 minutes,
-passed) gave the equivalence, scan and four-state figures.
+![Routed top, run 14](doc/images/hdrcache_routed.png)
+
+**Status: the slice is signed off; the top is routed to GDS but not signed
+off, and RTL freeze is not declared.** The slice's whole sign-off run 14
+(commit `9fb0f7f`) ended with SIGNOFF PASS, 27 checks passed, with run 12's
+figures. The top was routed to GDS in run 14
+(commit `9fb0f7f` for the layout, net names from `57e4679`): detailed
+routing stopped at 705 violations, and at sign-off the top misses setup by
+373.2 ps and hold by 159.0 ps (SS), because the placer draws the port
+stages toward the crossbars in the middle of the strip and the port stages'
+registers take the clock later than the ports' budget. Its whole sign-off
+run was killed for memory in the DRC check, 77 minutes in; the checks that
+had not ended were run again in groups on the same layout (see
+[runs/14-top-routed](runs/14-top-routed.rst)). Two of them failed on the
+RTL (a loop in the commit groups' slot search, and a reset bypass that
+synthesis folded into the synchronized reset); commit `8bc876e` fixes both,
+and on a placed top of that RTL the sign-off command's rtl, crossings,
+structure and equiv checks pass (run 14), but the top has not been routed
+again since.
+Figures come from the runs in [runs/](runs/runs.rst): run 14 is the
+rebuild of commit `9fb0f7f` on a replaced machine with the top's route to
+GDS and the sign-off runs of both levels, run 13 the top's first long
+route, run 12 the slice's previous whole sign-off run. The clean-clone CI
+runs of commits `d2b6d57` (59 minutes) and `59f7338` (64 minutes) passed.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS, slice, all modes and corners | >= 0 | +9.0 ps, sign-off (paths through the SRAMs are estimates: typical-only views) | 12 |
-| Hold WNS, slice, all modes and corners | >= 0 | +10.9 ps, sign-off | 12 |
-| Setup WNS, top, `func`, SS | >= 0 | -142.2 ps placed, -199.9 ps after the tree (+64.8 and -93.9 ps with long nets held to M6 and M7, run 11; -31.3 to -1,142.5 ps placed in fences); not routed | 13, 11 |
-| Hold WNS, top | >= 0 | -147.1 ps (SS) after the tree, before hold repair; not routed | 13 |
-| Top routing | no violation | 1,449 violations after eight passes of detailed routing, still falling when stopped (503,348 with long nets held to M6 and M7 in run 11, 797,047 in run 8); in fences, the global route stops on congestion: **missed** | 13, 11, 8 |
-| SLVT share | <= 25% of cells | 22.1% slice (routed), 13.5% top (placed) | 11, 13 |
-| Hold buffers | < 7% of cell area, aim 5% | 5.02% slice (routed), over the aim; top 0.00% before its hold repair | 10 |
+| Setup WNS, slice, all modes and corners | >= 0 | +9.0 ps, sign-off (paths through the SRAMs are estimates: typical-only views) | 14, 12 |
+| Hold WNS, slice, all modes and corners | >= 0 | +10.9 ps, sign-off | 14, 12 |
+| Setup WNS, top, `func`, SS | >= 0 | -373.2 ps, sign-off (1,655 of 78,731 endpoints; worst `pbr3_valid` into `u_pb_pipe3`); outputs -163.0 ps; the flow's extraction gave -316.5 ps: **missed** | 14 |
+| Hold WNS, top | >= 0 | -159.0 ps at SS and -117.5 ps at FF, sign-off (4,465 and 7,399 endpoints), in both modes: **missed** | 14 |
+| Top routing | no violation | 705 router violations after the detailed route and its further calls (1,066 after the first call); the sign-off command's LVS trace finds 172 shorts: **missed** | 14 |
+| SLVT share | <= 25% of cells | 22.06% slice, 11.81% top (routed) | 14 |
+| Hold buffers | < 7% of cell area, aim 5% | 5.02% slice (routed), over the aim; top 0.08%, because the repair on extracted wires was undone (it needs more than 17,684 buffers) | 14 |
 | Slice clock insertion | <= 200 ps | 244.3 ps at the latest register, derated (sign-off's mean latency 205.0 ps): **missed** | 10 |
-| Clock at a slice pin | <= 450 ps | 416.7 to 426.5 ps in the tree's session; trunk legs extract at 44 to 50 ps a 200 um stage; not measured on a routed top | 8, 13 |
-| Insertion delay, skew, flat | <= 650 ps, <= 120 ps | not measured: the top is not routed | - |
-| Port register skew, slice | 5% of the period | 22.6 ps, sign-off (run 12 passed the same check) | 10, 12 |
-| Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off (run 9 had two SRAM clock-buffer inputs at 173 and 145 ps) | 10 |
-| Power, slice, workload | none | 48.84 mW (estimate: the SRAMs' power is the 5 mW the limits state) | 12 |
-| Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off (3.32% before the edge rows were left empty); run 12 passed the same check | 10, 12 |
-| Static IR drop, top share | 2% | not run | - |
-| B0 exposure, slice | <= 1.5% of instances | 0.07% (43 of 65,223 instances: nets over 90 ps, no hold endpoint under 5 ps), on the sign-off run's parasitics | 12 |
-| B0 exposure, top | <= 1.5% of instances | not measured: the top is not routed | - |
+| Clock at a slice pin | <= 450 ps | 427.4 to 445.5 ps early and 479.0 to 499.3 ps late (SS, derated) on the extracted top: **missed** | 14 |
+| Insertion delay, skew, flat | <= 650 ps, <= 120 ps | SS: 1,063.7 ps and 286.1 ps; FF: 786.8 ps and 190.9 ps (top registers 830.6 to 1,063.7 ps, slice registers 777.7 to 845.0 ps at SS): **missed** | 14 |
+| Flat timing, both levels | setup and hold >= 0 | not run: the project's script compares with each level's sign-off report, and the top has no complete one (run 14) | 14 |
+| Port register skew, slice | 5% of the period | 22.6 ps, sign-off (runs 12 and 14 passed the same check) | 10, 14 |
+| Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off; top: 807 pins over at SS (worst 367 ps, into `u_slice_pipe5`), and 2,896 ports that meet logic with no buffer between, sign-off: **missed** | 10, 14 |
+| Power, workload | none | slice 48.84 mW; top 124 mW, as the drop analysis read it (the power check passed, 3 of 3) (estimates: the SRAMs' power is the 5 mW the limits state, and the top counts each slice by its Liberty view) | 14 |
+| Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off | 10, 14 |
+| Static IR drop, top share | 2% | not judged: the check's run was killed for memory after the drop analysis had written its logs, which give VDD 1.30% (9.1 mV) and VSS 9.72% (68.1 mV), the VSS maximum in the top row at the die's north edge, whose outer rail the strap vias do not reach: **missed** | 14 |
+| B0 exposure, slice | <= 1.5% of instances | 0.07% (43 of 65,223 instances: nets over 90 ps, no hold endpoint under 5 ps), on the sign-off run's parasitics | 14 |
+| B0 exposure, top | <= 1.5% of instances | 8.59% (13,015 instances), on the sign-off run's parasitics: **missed** | 14 |
 | Read latency | <= 8 cycles | 7 cycles | bench |
 | Slice lines per cycle | >= 1.0 | 1.0 | bench |
 | Commit lines per cycle | >= 1.0 | 1.0 | bench |
 | Write-back lines per cycle | >= 4.0 | 4.0 | bench |
-| Coverage, mutants | 90% lines and branches; sign-off's mutant rates | slice: both passed in sign-off run 12; top: mutants passed in run 11 (commit `f572fc3`), coverage in the CI of `6eb2a78`; survivors listed below | 12, 11 |
-| Equivalence with the RTL | proved | slice's routed netlist and top's netlist after its tree proved | CI of `83f6978` |
-| Scan chains, shift simulation | every chain shifts | slice 4 chains, 12,376 flops; top 8 chains, 135,668 flops through the slices | CI of `83f6978` |
-| Four-state control outputs after reset | none unknown | none in 370 cycles on RTL, synthesized and layout netlists | CI of `83f6978` |
-| Cells | 1.5 x 68,000 a level | slice 45,319, top 91,858 synthesized | 12, 11 |
-| Outline | aspect 6:1 to 7:1 | 1,388.3 x 214.9 um (6.46:1, 298,370 um2), slice 158.5 x 123.9 um; not frozen | 11 |
+| Coverage, mutants | 90% lines and branches; sign-off's mutant rates | slice: both passed in sign-off run 14; top: both passed in the CI of `d2b6d57`; survivors listed below | 14 |
+| Gate-level simulation | every bench run | slice 22 of 22 (run 14); top 22 of 22 on the routed netlist (run 14) | 14 |
+| Equivalence with the RTL | proved | slice's routed netlist; top's routed netlist (run 14, sign-off), and the netlist after the tree of RTL `8bc876e` | 14 |
+| Scan chains, shift simulation | every chain shifts | slice 4 chains, 12,376 flops; top 8 chains, 135,668 flops through the slices, both on the routed netlists | 14 |
+| Four-state control outputs after reset | none unknown | none in 370 cycles on RTL, synthesized and routed netlists | 14 |
+| Cells | 1.5 x 68,000 a level | slice 45,319, top 91,850 synthesized | 14 |
+| Outline | aspect 6:1 to 7:1 | 1,388.3 x 214.9 um (6.46:1, 298,370 um2), slice 158.5 x 123.9 um; not frozen | 14 |
 
 ## Closed and open
 
@@ -81,56 +85,87 @@ Closed:
 - Constraints by mode (`constraints/`), synthesis and equivalence of both
   levels, scan swap and stitching, clock trees, power grids.
 - The slice: placed, routed with no router violations, views for each corner
-  in a session of its own, GDS, and signed off: SIGNOFF PASS in run 12, 27
-  checks passed (IR drop, port skew, electrical, slack, DRC, LVS,
+  in a session of its own, GDS, and signed off: SIGNOFF PASS in runs 12 and
+  14, 27 checks passed (IR drop, port skew, electrical, slack, DRC, LVS,
   equivalence, crossings, power, gate-level simulation, coverage, mutants and
   the timing-constraint checks among them; `runs/excerpts/`). Its own
   targets that the command does not judge are listed below where open.
+- The top routed to GDS (run 14), with its scan chains shifting and no
+  control output unknown after reset on the routed netlist, and the sign-off
+  command's equiv, structure, power and gatesim checks passing on it.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's routing (runs 8 and 11). Up to 4,294 nets cross a cut of the
-  south band, against the plan's 2,480 and 4,476 free tracks at 77 um. In
-  fences under their slices (`flow/hdrcache/regions.tcl`, switched off) the
-  fill groups' arbitration across a pair of slices misses setup, and the
-  global route stops on congestion even with the band at 92 um, the tallest
-  within 6:1; without fences the placer packs the crossbars into the middle,
-  and detailed routing failed there while the flow held long nets to M6 and
-  M7 (run 11). The flow has left long nets to the router since commit
-  `17be417`: run 13's route fell to 1,449 violations and was stopped
-  still falling, and setup at placement is -142.2 ps. Next: the route to its
-  end and its repair on extracted wires, repeaters spaced for the layers
-  that long nets now get, and, if the band still limits, an arbiter per
-  slice with registered candidates in the fill groups or a longer strip for
-  a taller band. CI takes the top through its clock tree only.
-- With it: the top's sign-off run, flat timing and clock checks, the top's
-  IR drop and B0 exposure, the clock at the slices' pins on extracted wires,
-  and RTL freeze. The outline above is the current netlists', not frozen.
+- The top's sign-off. No whole run of the top has ended: the first was
+  killed for memory in its DRC check, which had cut the top's GDS into 612
+  windows and finished 11 in 40 minutes on two jobs. The checks were run
+  again in groups on the same layout; equiv, structure, power, gatesim,
+  placement, grid, macros, parasitics and corners passed; slack, electrical
+  and lvs failed (the figures above), and rtl and crossings failed on the
+  RTL that commit `8bc876e` has since fixed; the ir check did not end
+  (killed for memory); the routing check had not ended after 80 minutes on
+  the tiles at the packet-buffer pins, and clocks, sdc, constrained and
+  exceptions wait for it in the same run. The DRC check of the top has not
+  run to its end.
+- The top's ports: 2,896 of them meet logic with no buffer between, because
+  the top's flow buffers no port (the slice's does).
+- The top's timing and routing (run 14). The placer draws the slices' and
+  the packet buffer's port stages toward the crossbars in the middle of the
+  strip, up to 500 um from what they serve, so setup misses by 373.2 ps at
+  sign-off; fencing the port stages beside their slices (run 14's
+  trial) only moved the long wires to the crossbars' side and overflowed the
+  north band. What is called for is an RTL change: a second register stage
+  on each port stage, by the crossbar, so that a register stands at each end
+  of the long wire. The band's tracks stay tight: 705 router violations
+  remain, most at the packet-buffer pins near x = 730 um.
+- Hold at the top (-159.0 ps at SS and -117.5 ps at FF at sign-off). Most misses are input
+  ports into port stages whose registers take the clock up to 100 ps after
+  the mean arrival that the ports' budgets count from; a hold repair needed
+  more than 17,684 buffers. The top's tree needs the port stages' clock
+  brought earlier before hold is repaired. With it: the clock at the slices'
+  pins (up to 445.5 ps early, 499.3 ps late against 450 ps), flat insertion
+  and skew (1,063.7 ps and 286.1 ps at SS), and B0's exposure at the top
+  (8.59%).
+- RTL freeze. Commit `8bc876e` made the RTL changes that the top's sign-off
+  run called for (see below), and the port stages' second register is still
+  to come, so the outline above is the current netlists', not frozen.
 - The slice's tree insertion (244.3 ps against 200 ps). No tree setting
   tried brought the latest register under about 225 ps.
 - The slice's port budgets: at the top's placement the south side does not
   fit, because the outer slices' port stages sit up to 500 um from their
   slices (*Phecda-HdrCache plan*, Slice, Port budgets).
+- CI takes the top through its clock tree only: its detailed route and the
+  repair after it take about 80 minutes on 8 threads, and CI would then run
+  well over the 180 minutes allowed.
 - Two slice mutants survive the bench and are argued rather than caught:
   mutant 9 (the reset write of one `tail_line` entry goes to another) cannot
   reach an output, because the field is read only in READY or COMMITTING
   windows and a fill rewrites it first; mutant 95 (`evt_line` pulsing during
   the slice's reset) reaches only the LINES counter, which is cleared in
   exactly those cycles. Neither is proved by a tool.
-- The top's mutant draw leaves mutants 6, 25, 94 and 107 alive; the
-  mutants check passes with them. Mutant 6 is out of the bench's reach: in
-  the netlist that the command mutates, the per-bit read multiplexer of slice
-  2's fill queue is built as a chain of ever wider multiplexers of which each
-  passes on only its top bit, and the mutant inverts bit 83 of the 110-bit one,
-  whose bit 109 alone is read. Its run logs and a rerun of the command's own
-  mutated model on the `ops`, `workload` and `random` runs pass, while a
-  hand-made inversion of the queue's bit 83 fails all three. Three are argued
-  unobservable at the pins, without a tool proof: 25 changes only the reset
-  value of a window's `head_end`, which no reader sees before a descriptor
-  rewrites it; 94 loads `s3_op` in cycles in which `s3_valid` is low, and
-  every reader of `s3_op` is gated by `s3_valid`; 107 raises a slice's ready
-  outputs one edge early after reset, while the port stages in front of it
-  are still clearing and offer nothing.
+- The top's mutant draw of run 11 left mutants 6, 25, 94 and 107 alive; the
+  mutants check passed with them, and passed again in the CI of `d2b6d57`.
+  Mutant 6 is out of the bench's reach: in the netlist that the command
+  mutates, the per-bit read multiplexer of slice 2's fill queue is built as
+  a chain of ever wider multiplexers of which each passes on only its top
+  bit, and the mutant inverts bit 83 of the 110-bit one, whose bit 109 alone
+  is read. Three are argued unobservable at the pins, without a tool proof:
+  25 changes only the reset value of a window's `head_end`, which no reader
+  sees before a descriptor rewrites it; 94 loads `s3_op` in cycles in which
+  `s3_valid` is low, and every reader of `s3_op` is gated by `s3_valid`; 107
+  raises a slice's ready outputs one edge early after reset, while the port
+  stages in front of it are still clearing and offer nothing.
+
+RTL changes of this session, each with its reason:
+
+- `commit_group`: the slot search's result vectors are rotated back as
+  wholes. Written a bit at a time at a computed index, they read to the
+  sign-off command as loops, and its rtl check could not match 340 registers
+  of the routed top (run 14). Function is unchanged (bench, equivalence).
+- `reset_sync`: the test-mode bypass passes one instantiated AND cell. As a
+  multiplexer, synthesis built it with a consensus term through which the
+  raw resets reached the registers after the synchronizers in functional
+  mode, and the crossings check failed (run 14).
 
 The sign-off limits in `signoff/*.limits.toml` set 68,000 cells for each
 level; the requirements estimate 34,000. Both levels synthesize above
