@@ -19,6 +19,7 @@
     "rtl/top/fill_xbar.sv",
     "rtl/top/hdrcache.sv",
     "rtl/top/pb_port_pipe.sv",
+    "rtl/top/port_relay.sv",
     "rtl/top/reset_sync.sv",
     "rtl/top/skid_buffer.sv",
     "rtl/top/slice_port_pipe.sv",

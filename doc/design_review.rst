@@ -9,6 +9,14 @@ design's own hazards) and reported only faults that they could show. Findings
 R1 to R8 come from three independent readings. Findings R9 to R12 come from a
 second reading of the corrected plan. The plan was fixed for every finding.
 
+The relays of run 15, which changed the top's pipeline, had a further reading
+of the same kind with the requirements and the changed plan alone. It gave
+R13 and R14, and worked reset at the pins, throughput, acknowledgements, the
+write-back room count and the counters through the change without a fault.
+With all four read ports sending dropped beats to one slice, the ``DROPS``
+counter became exact 25 to 27 edges after the last transfer (17 to 19 before
+the relays), inside the 32 quiet cycles that the interface gives.
+
 Each row names the test or run that covers the finding. A row stays open until
 that test or run has passed on the current design. R4, R5, R7 and R11 wait for
 the top's routing, which does not close yet, and for the flat timing, clock
@@ -196,4 +204,30 @@ M6 short in the middle of the strip when the crossbars are placed there
        from byte 28 of a line grown by two 32-byte inserts), against a
        packet-buffer model that checks the bytes in front of each packet after
        every write-back
+     - closed
+   * - R13
+     - A port stage far from its pins. Left to the placer, each slice's fill
+       queue and each read port's stage stood by the crossbars, up to 500 um
+       from the slice or the pins, and 750 paths into the slices' fill pins
+       missed setup on the routed top of run 14 (-373.2 ps at worst). Relays in
+       both directions, the fix first tried, took the top to 113,990
+       synthesized cells, over the 102,000 that sign-off takes in one level.
+     - serious
+     - Relays (two entries, registered handshakes) in the fill direction
+       only: one by each slice's crossbar group and one at each read port's
+       pins. The fill queues and the read relays are fenced by their slices
+       and pins during global placement. The top synthesizes to 101,894
+       cells.
+     - the testbench's eleven runs on the RTL, sign-off's size check, and the
+       top's placement and routing of run 15
+     - open
+   * - R14
+     - With a relay at the write-back pins, ``pbw{j}_data``, ``_addr`` and
+       ``_mask`` came from a 2:1 multiplexer of the relay's entries, not from
+       a register as the interface states.
+     - minor
+     - The write-back pins keep their pin register, and the commit direction
+       has no relay.
+     - the RTL of run 15, in which ``pbw{j}_data``, ``_addr`` and ``_mask``
+       come from ``output_data``; no test measures it
      - closed

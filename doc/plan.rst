@@ -571,13 +571,15 @@ does not provide. Two ``fakeram7_128x64`` side by side would double the macro
 count, so a move to 16 needs its own decision. At 16 bytes the throughput also
 halves and the total falls by about a third.
 
-The top's 34,000 cells do not hold. A synthesis of the top's units one by
-one gives about 74,000 cells (see Top, Register count), most of them in the
-two-entry port stages and the crossbar lanes, and the crossbar's repeaters
-come on top of that. The block then comes to about
-8 x 34,004 + 74,000 = 346,000 instances. The slice's 34,000 is not yet
-measured. Both levels stay well inside what the sign-off command takes in one
-level (1.5 times its setting of 68,000 synthesized cells).
+The top's 34,000 cells do not hold. The top synthesizes to 101,894 cells
+(run 15, see Top, Register count), most of them in the two-entry port stages,
+the fill relays and the crossbar lanes, and the layout's repeaters come on
+top of that. The slice synthesizes to 45,319 cells, so the block comes to
+about 8 x 45,319 + 101,894 = 464,446 synthesized cells. The sign-off command
+takes at most 1.5 times its setting of 68,000 synthesized cells in one level
+(102,000, buffers and ties aside). The top stands about 1,000 cells under
+that, which is why only the fill direction has relays: relays in the commit
+direction as well took the top to 113,990 cells.
 
 Verification
 ------------
@@ -639,11 +641,11 @@ every routed A0 database, with a limit of 1.5%, half the cap.
 Level       Instances Cap (3%)      Exposure (1.5%)
 =========== ========= ============= ================
 hdr_slice   34,004    1,020         510
-hdrcache    74,000    2,220         1,110
+hdrcache    101,894   3,057         1,528
 =========== ========= ============= ================
 
-The instance counts are the planned slice and the top's unit synthesis, and
-the routed databases replace them. The 1,056 macro inputs
+The instance counts are the planned slice and the top's synthesis of run 15,
+and the routed databases replace them. The 1,056 macro inputs
 of a slice, which all finish A0 close to zero hold slack if nothing is done,
 are 3.1% on their own. The A0 flow therefore repairs hold and transition with
 margins beyond A0's own limits, and keeps the placement density low near the

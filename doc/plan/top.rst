@@ -156,16 +156,27 @@ Slice port stages
 100 um of the slice's fill and commit pins. Every south pin of the slice is
 driven by a register of this stage or read into one, except ``fill_data`` and
 its fields, which come from a 2:1 multiplexer with a select register beside
-it. The crossbars reach a slice only through its stage, so every path between
-a slice and its group is one register-to-register hop.
+it. The crossbars reach a slice only through its stage. A commit line moves
+from the queue to the crossbar group in one register-to-register hop. A fill
+beat moves from the group's output register into a relay (``port_relay``, two
+entries with a registered ready and a registered valid) that stands by the
+group, and from there into the fill queue by the slice, so the long wire
+between the slice and its group starts and ends at a register. Without the
+relay the placer drew the fill queues toward the crossbars, up to 500 um from
+their slices, and 750 paths into the slices' fill pins missed setup
+(runs/14-top-routed). Relays in the commit direction as well would take the
+top over the cell count that sign-off takes in one level (see Size in the
+plan).
 
 =============== ============= ===================================================
 Part            Registers     Handshake
 =============== ============= ===================================================
 commit queue    2 x 317 bits  ``cmt_ready`` is a register, loaded high when at
                               most one line will be held after the edge
-fill queue      2 x 266 bits  the ready to the group's output register is loaded
-                              in the same way
+fill queue      2 x 266 bits  the ready to the fill relay is loaded in the same
+                              way
+fill relay      2 x 266 bits  takes the group's output register; the ready to
+                              the group is a register loaded in the same way
 acknowledgement 4 + 20 bits   one register stage in front of ``ack_valid`` and
                               ``ack_thread``
 event pulses    2 bits        the first register after the slice's ``evt_line``
@@ -193,6 +204,12 @@ go into an input register that loads whenever ``pbr{j}_ready`` is high, with a
 skid register in front of it for the crossbar, and ``pbr{j}_ready`` is loaded
 from registers only, high when the skid register will be free even if a beat
 arrives at this edge.
+
+The read pins go into a relay (``port_relay``) that stands by the pins, and
+the read stage behind it stands by the crossbar group, so that the long wire
+between the pins and the group starts and ends at a register.
+``pbr{j}_ready`` is the relay's ready register, loaded high when the relay will
+hold at most one beat after the edge.
 
 The write-back stage holds three lines: the pin register and a ring of two
 lines behind it. Every line that the crossbar pushes is written into the ring,
@@ -232,8 +249,9 @@ order in which the port accepted them. A beat that waits for its slice holds
 the beats behind it on its lane.
 
 A beat accepted at ``pbr{j}`` at edge ``e`` is in the slice's port stage
-after edge ``e + 2 + k``, where ``k`` is the number of columns between port
-``j`` and the slice (0 to 3). Each port feeds the slices of its own group at
+after edge ``e + 4 + k``, and in its fill relay after edge ``e + 3 + k``,
+where ``k`` is the number of columns between port ``j`` and the slice (0 to
+3). The read relay and the fill relay each add one edge. Each port feeds the slices of its own group at
 one beat per cycle. A lane carries a beat every second cycle, because its
 buffer is only refilled in the cycle after it is emptied. With every port
 sending to random slices, the bench measured 2.4 beats per cycle for the
@@ -385,28 +403,29 @@ Register count
 ~~~~~~~~~~~~~~
 
 The figures are from one synthesis of the whole top at the SS corner for the
-core clock, with clock gating, the top's constraints and the placed slice's
-timing view, and count standard cells. Registers are counted by the unit that
-holds them.
+core clock, with clock gating and the top's constraints, without the slice's
+timing view as the build runs it (run 15), and count standard cells.
+Registers are counted by the unit that holds them.
 
 =================== ========= ===============
 Unit                Instances Registers each
 =================== ========= ===============
 ``thr_port_pipe``   8         1,182
-``slice_port_pipe`` 8         1,215
-``pb_port_pipe``    4         1,561
-``fill_xbar``       1         5,422
+``slice_port_pipe`` 8         1,760
+``pb_port_pipe``    4         2,116
+``fill_xbar``       1         5,446
 ``commit_xbar``     1         4,478
 ``axil_regs``       1         1,163
 ``strip_pipeline``  1         149
 ``reset_sync``      2         2
 =================== ========= ===============
 
-The top has 36,636 registers in 89,419 cells. Without the slice's timing view
-synthesis takes every slice output as late, keeps a multiplexer on the load
-enables that depend on one, and gives 91,709 cells. The port stages alone take
-25,400 registers, because each one holds two or three entries of a 266 to
-320-bit interface. Synthesis must keep the padding registers of
+The top has 43,240 registers in 101,894 cells. Without the slice's timing
+view synthesis takes every slice output as late and keeps a multiplexer on
+the load enables that depend on one. The port stages alone take 32,000
+registers, because each one holds two or three entries of a 266 to 320-bit
+interface, and the fill-direction stages a relay of two more. Before the
+relays (run 14) the top had 36,636 registers in 91,709 cells. Synthesis must keep the padding registers of
 ``strip_pipeline``: they have the same function as the column registers and
 would otherwise be merged into them, which would bring back the long path
 that they split.

@@ -91,6 +91,10 @@ module pb_port_pipe #(
   logic [2:0]               write_slice;
   logic [4:0]               write_thread;
 
+  logic                     relay_valid;
+  logic [FILL_BITS-1:0]     relay_data;
+  logic                     read_ready;
+
   // Register the reset twice. The second register clears the stages.
   always_ff @(posedge clk) begin
     reset_q1 <= reset;
@@ -99,10 +103,27 @@ module pb_port_pipe #(
 
   assign reset_any = reset | reset_q1 | reset_q2;
 
-  // Capture the read pins at every edge at which ready is high
+  // A relay stage at the read pins, so that the input register and its skid register can stand
+  // by the fill crossbar and each long wire between the pins and the crossbar group starts and
+  // ends at a register. pbr_ready is the relay's register.
+  port_relay #(
+    .WIDTH      (FILL_BITS),
+    .GROUP_BITS (GROUP_BITS)
+  ) u_read_relay (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (pbr_valid),
+    .in_ready  (pbr_ready),
+    .in_data   ({pbr_slice, pbr_kind, pbr_line, pbr_thread, pbr_data}),
+    .out_valid (relay_valid),
+    .out_data  (relay_data),
+    .out_take  (read_ready)
+  );
+
+  // Capture the relay's head at every edge at which ready is high
   always_ff @(posedge clk) begin
-    if (pbr_ready) begin
-      input_data <= {pbr_slice, pbr_kind, pbr_line, pbr_thread, pbr_data};
+    if (read_ready) begin
+      input_data <= relay_data;
     end
   end
 
@@ -110,17 +131,17 @@ module pb_port_pipe #(
 
   // Move a beat that the crossbar did not take into the skid register, which the crossbar sees first
   always_ff @(posedge clk) begin
-    if (pbr_ready && input_valid) begin
+    if (read_ready && input_valid) begin
       skid_data <= input_data;
     end
   end
 
   always_comb begin
     if (skid_valid) begin
-      skid_valid_next = !read_pop | (pbr_ready & input_valid);
+      skid_valid_next = !read_pop | (read_ready & input_valid);
     end
     else begin
-      skid_valid_next = pbr_ready & input_valid & !read_pop;
+      skid_valid_next = read_ready & input_valid & !read_pop;
     end
   end
 
@@ -131,7 +152,7 @@ module pb_port_pipe #(
       skid_select <= '0;
     end
     else begin
-      input_valid <= pbr_ready ? pbr_valid : input_valid_held;
+      input_valid <= read_ready ? relay_valid : input_valid_held;
       skid_valid <= skid_valid_next;
       skid_select <= {FILL_GROUPS{skid_valid_next}};
     end
@@ -149,19 +170,19 @@ module pb_port_pipe #(
   // arbiter decodes it ahead of the 269-bit multiplexer
   always_ff @(posedge clk) begin
     if (skid_valid_next) begin
-      read_slice <= (pbr_ready && input_valid) ? input_data[FILL_BITS-1-:3] : skid_data[FILL_BITS-1-:3];
+      read_slice <= (read_ready && input_valid) ? input_data[FILL_BITS-1-:3] : skid_data[FILL_BITS-1-:3];
     end
     else begin
-      read_slice <= pbr_ready ? pbr_slice : input_data[FILL_BITS-1-:3];
+      read_slice <= read_ready ? relay_data[FILL_BITS-1-:3] : input_data[FILL_BITS-1-:3];
     end
   end
 
   // While ready is high a beat may arrive at every edge, so the skid register must be free
-  // after this edge whatever the pins do.
-  assign read_room = pbr_ready ? !skid_valid_next : !(skid_valid_next & input_valid_held);
+  // after this edge whatever the relay does.
+  assign read_room = read_ready ? !skid_valid_next : !(skid_valid_next & input_valid_held);
 
   always_ff @(posedge clk) begin
-    pbr_ready <= !reset_any && read_room;
+    read_ready <= !reset_any && read_room;
   end
 
   // Write-back stage: the pin register and a ring of two lines behind it. Every pushed line is

@@ -72,6 +72,9 @@ module slice_port_pipe #(
   logic [BEAT_COPIES-1:0]    beat_read_slot;
   logic [1:0][BEAT_BITS-1:0] beat_entry;
   logic [BEAT_BITS-1:0]      beat_head;
+  logic                      relay_valid;
+  logic                      relay_ready;
+  logic [BEAT_BITS-1:0]      relay_data;
 
   // Register the reset twice. The second register clears the stages.
   always_ff @(posedge clk) begin
@@ -124,15 +127,31 @@ module slice_port_pipe #(
     end
   end
 
+  // A relay stage by the fill crossbar, so that the fill queue can stand by the slice and each
+  // long wire between the slice and its crossbar group starts and ends at a register
+  port_relay #(
+    .WIDTH      (BEAT_BITS),
+    .GROUP_BITS (GROUP_BITS)
+  ) u_beat_relay (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (beat_valid),
+    .in_ready  (beat_ready),
+    .in_data   (beat_data),
+    .out_valid (relay_valid),
+    .out_data  (relay_data),
+    .out_take  (relay_ready)
+  );
+
   // Fill beats wait here for the slice in a queue of two, like the commit lines, so that the
-  // group sees a registered ready and the slice's fill_ready stays next to the slice
-  assign beat_push = beat_valid & beat_ready;
+  // relay sees a registered ready and the slice's fill_ready stays next to the slice
+  assign beat_push = relay_valid & relay_ready;
   assign beat_pop = fill_valid & fill_ready;
   assign beats_next = beats + 2'(beat_push) - 2'(beat_pop);
 
   always_ff @(posedge clk) begin
-    if (beat_ready) begin
-      beat_entry[beat_write_slot] <= beat_data;
+    if (relay_ready) begin
+      beat_entry[beat_write_slot] <= relay_data;
     end
   end
 
@@ -152,7 +171,7 @@ module slice_port_pipe #(
   end
 
   always_ff @(posedge clk) begin
-    beat_ready <= !reset_any && beats_next <= 2'd1;
+    relay_ready <= !reset_any && beats_next <= 2'd1;
   end
 
   // The slice's fill pins take the head entry through one multiplexer whose select is a
