@@ -49,6 +49,19 @@ initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $w
 source $platform_dir/openRoad/make_tracks.tcl
 set_layers
 
+# Drop the south and north rows. Their outer rails would lie on the die edge,
+# where no via stack from the straps fits inside the die, so each would be fed
+# at its two ends alone; the top row carried the top's worst VSS drop, 9.72%
+# (runs/14-top-routed).
+set row_ys [lmap row [$block getRows] {lindex [$row getOrigin] 1}]
+set edge_ys [list [tcl::mathfunc::min {*}$row_ys] [tcl::mathfunc::max {*}$row_ys]]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] in $edge_ys} {
+    odb::dbRow_destroy $row
+  }
+}
+puts "Rows: [llength [$block getRows]] after dropping the edge rows"
+
 # Place the slices west to east, all R0
 for {set i 0} {$i < 8} {incr i} {
   set name u_slice$i

@@ -15,11 +15,11 @@ open_stage 2_3_pdn
 # wire, are taken out again once the cells stand, and the repair below puts
 # strong ones in for the layers that the long nets get.
 set_placement_padding -global -left 1 -right 1
-if {$band_fences} {
+if {$band_fences ne "0"} {
   create_band_regions
 }
 global_placement -timing_driven -density 0.60
-if {$band_fences} {
+if {$band_fences ne "0"} {
   drop_band_regions
 }
 set placer_buffers [get_cells -quiet rebuffer*]
@@ -27,6 +27,12 @@ if {[llength $placer_buffers] > 0} {
   remove_buffers $placer_buffers
 }
 save_stage 3_1_global
+
+# Buffer every port, so that no pin drives or loads logic inside the top
+# directly and each neighbour sees one known cell at each pin. The buffers
+# stand at their pins, and the relay registers of the packet-buffer port
+# stages stand by those buffers.
+buffer_ports -inputs -outputs
 
 # Stitch the chains. Chains 0 to 3 run through the slices from the west, as
 # the netlist joins them, and come back from slice 7 through a thin band of

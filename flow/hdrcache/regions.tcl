@@ -23,10 +23,19 @@
 # registers) stay free. Each thread-port stage has a fence in the north band
 # above its slice.
 
-# Fences on or off. Off: with them the top placed at -86 to -169 ps and did
-# not route either, since more nets cross the band than it has tracks
-# (runs/11-band-regions).
-set band_fences 0
+# Fences: 0, 1 or ports. With every unit fenced (1) the top placed at -86
+# to -169 ps and did not route, since more nets cross the band than it has
+# tracks (runs/11-band-regions). The ports mode fences only the port-side
+# registers of the fill direction: each slice port stage's fill queue,
+# acknowledgement and event registers in a thin strip under its slice, and
+# each read port's relay in a thin strip along the south edge under its pins.
+# The fill relays by the crossbars, the read stages behind the relays, the
+# commit direction, the crossbars and the thread-port stages stay free. Left
+# free, the fill queues of slice 7 stood 500 um west of it; with the commit
+# queues and write-back registers fenced too, the commit groups' arbiters
+# missed setup by up to 450 ps (runs/15-port-relays).
+set band_fences ports
+set band_density 0.5
 set band_rounds 6
 set band_region_type EXCLUSIVE
 set band_vote 0.67
@@ -37,6 +46,18 @@ set band_free_prefixes {u_strip. u_axil_regs. u_core_reset. u_axi_reset.}
 
 # Fence of a register by its name, or "" for a free one
 proc band_fence_of {name} {
+  if {$::band_fences eq "ports"} {
+    if {[regexp {^u_slice_pipe(\d)\.(beat|beats|fill_valid|relay_ready|ack_|evt_)} $name -> i]} {
+      return slice$i
+    }
+    if {[regexp {^u_slice_pipe\d\.u_beat_relay\.} $name]} {
+      return ""
+    }
+    if {[regexp {^u_pb_pipe(\d)\.u_read_relay\.} $name -> g]} {
+      return read$g
+    }
+    return ""
+  }
   if {[regexp {^u_slice_pipe(\d)\.} $name -> i]} {
     return slice$i
   }
@@ -69,6 +90,16 @@ proc band_fence_of {name} {
 
 proc band_is_free {name} {
   global band_free_prefixes
+  if {$::band_fences eq "ports"} {
+    if {[regexp {^u_(slice|pb)_pipe\d\.} $name] && [band_fence_of $name] eq ""} {
+      return 1
+    }
+    if {[regexp {^u_(slice|pb)_pipe\d\.} $name]} {
+      return 0
+    }
+    # Other registers are free, and the logic left unnamed by synthesis waits for the vote
+    return [regexp {\.} $name]
+  }
   foreach prefix $band_free_prefixes {
     if {[string first $prefix $name] == 0} {
       return 1
@@ -150,7 +181,8 @@ proc create_band_regions {} {
     }
   }
   puts [format "Regions: %d registers by name, %d cells free" [dict size $fence_of] [dict size $free]]
-  if {[dict size $fence_of] < 20000} {
+  set least [expr {$::band_fences eq "ports" ? 5000 : 20000}]
+  if {[dict size $fence_of] < $least} {
     error "regions: only [dict size $fence_of] registers matched the south band's units by name"
   }
 
@@ -188,14 +220,20 @@ proc create_band_regions {} {
   # them. A cell that no group wins, such as a multiplexer between two
   # groups, stays free and is placed in the gap between their fences.
   set column_of [dict create]
+  if {$::band_fences eq "ports"} {
+    set boxes [port_boxes $boxes $slice_x $slice_width $top]
+  }
   dict for {fence box} $boxes {
-    regexp {^(group|slice|north)(\d)$} $fence -> kind n
+    regexp {^(group|slice|north|read)(\d)$} $fence -> kind n
     if {$kind eq "slice"} {
       set n [expr {$n / 2}]
     }
     dict set column_of $fence [expr {$kind eq "north" ? "n$n" : "g$n"}]
   }
-  for {set round 1} {$round <= $band_rounds} {incr round} {
+  # In the ports mode two rounds take the logic between a queue and its pins,
+  # and no more, so that the crossbars' logic stays free
+  set rounds [expr {$::band_fences eq "ports" ? 2 : $band_rounds}]
+  for {set round 1} {$round <= $rounds} {incr round} {
     set joined {}
     dict for {name list} $neighbours {
       if {[dict exists $fence_of $name] || [dict exists $free $name]} {
@@ -242,7 +280,10 @@ proc create_band_regions {} {
     }
   }
 
-  # Fences
+  # Fences, in the ports mode as thin as the cells in them allow
+  if {$::band_fences eq "ports"} {
+    set boxes [size_port_boxes $boxes $fence_of]
+  }
   dict for {fence box} $boxes {
     lassign $box x0 y0 x1 y1
     set region [odb::dbRegion_create $block band_$fence]
@@ -262,6 +303,51 @@ proc create_band_regions {} {
     puts [format "Regions: %-7s %6d cells in (%.1f %.1f) to (%.1f %.1f) um" $fence $count $x0 $y0 $x1 $y1]
   }
   return $placed
+}
+
+# Boxes of the ports mode, at full height for now: the fill queue of slice i
+# under it, and the read relay of port g under slice 2g, where the floorplan
+# puts those pins
+proc port_boxes {boxes slice_x slice_width top} {
+  set ports [dict create]
+  for {set i 0} {$i < 8} {incr i} {
+    set x0 [lindex $slice_x $i]
+    dict set ports slice$i [list $x0 1.0 [expr {$x0 + $slice_width}] $top]
+  }
+  for {set g 0} {$g < 4} {incr g} {
+    set x0 [lindex $slice_x [expr {2 * $g}]]
+    dict set ports read$g [list $x0 1.0 [expr {$x0 + $slice_width}] $top]
+  }
+  return $ports
+}
+
+# Cut each box to the height that holds its cells at band_density: the
+# queues' strips hang from the top of the band, the relays' strips stand on
+# the south edge
+proc size_port_boxes {boxes fence_of} {
+  global band_density
+  set block [ord::get_db_block]
+  set square [expr {pow([$block getDbUnitsPerMicron], 2)}]
+  set areas [dict create]
+  dict for {name fence} $fence_of {
+    set master [[$block findInst $name] getMaster]
+    if {![dict exists $areas $fence]} {
+      dict set areas $fence 0.0
+    }
+    dict set areas $fence [expr {[dict get $areas $fence] + [$master getWidth] * [$master getHeight] / $square}]
+  }
+  set sized [dict create]
+  dict for {fence box} $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [expr {[dict exists $areas $fence] ? [dict get $areas $fence] : 0.0}]
+    set height [expr {max(4.32, ceil($area / $band_density / ($x1 - $x0) / 1.08) * 1.08)}]
+    if {[string match slice* $fence]} {
+      dict set sized $fence [list $x0 [expr {$y1 - $height}] $x1 $y1]
+    } else {
+      dict set sized $fence [list $x0 $y0 $x1 [expr {$y0 + $height}]]
+    }
+  }
+  return $sized
 }
 
 # Drop the fences, leaving the cells where they stand
