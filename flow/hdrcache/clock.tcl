@@ -161,12 +161,21 @@ report_tree $block_dir/reports/4_1_tree.clock.rpt
 report_slice_clocks $block_dir/reports/4_1_tree.slices.rpt
 report_stage_timing 4_1_tree
 repair_timing -setup -repair_tns 100 {*}$setup_repair_options
-detailed_placement
 
-# Hold is repaired on the global routes, where the trunk runs on its own
-# layer. Estimates from the placement price the trunk on the lowest layers,
-# which puts each zone's registers far from the others and from the ports,
-# and a repair here took about 10,000 hold buffers.
+# Repair hold from the input ports alone. Their budgets count from the mean
+# clock arrival with the early derate, and the registers that take them are
+# clocked with the late one, so each input bit misses hold by about 10% of
+# the insertion delay (-60 to -100 ps at SS, run 15) wherever its register
+# stands. Paths between registers wait for the extracted wires: estimates
+# from the placement price the trunk on the lowest layers, and a repair of
+# all paths here took about 10,000 hold buffers.
+set internal_starts [concat [all_registers] [get_cells u_slice*]]
+set_false_path -hold -from $internal_starts
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set_dont_use $hold_cells
+unset_path_exceptions -hold -from $internal_starts
+detailed_placement
 check_placement
 
 run_hook clock
