@@ -58,4 +58,16 @@ Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps) 
 14   hdrcache detailed route      9fb0f7f    -316.5        -120,333   -155.3 (SS)  n/a       705        151,511    14-top-routed
 14   hdrcache sign-off, in groups 57e4679    -373.2        -126,600   -159.0 (SS)  n/a       not ended  151,511    14-top-routed
 14   hdrcache placed, RTL fixes   8bc876e    -200.0        -3,642     n/a          n/a       n/a        n/a        14-top-routed
+15   hdrcache synthesis, relays   a2f44a9    +1.2 (est.)   n/a        n/a          n/a       n/a        101,894    15-port-relays
+     in the fill direction
+15   hdrcache synthesis, relays   trial      -31.3 (est.)  n/a        n/a          n/a       n/a        115,134    15-port-relays
+     in both directions
+15   hdrcache placement, relays   trial      -130.4 to     -11,120 to n/a          n/a       n/a        n/a        15-port-relays
+     and fences, three trials                -449.9        -44.1
+15   hdrcache placement           cd93a44    -147.2        -147       n/a          n/a       n/a        140,327    15-port-relays
+15   hdrcache clock tree          920e5d1    -179.7        -1,088     -150.5 (SS)  n/a       n/a        n/a        15-port-relays
+15   hdrcache global route        920e5d1    -428.9 (est.) -133,054   -146.3 (SS)  0 edges   n/a        180,921    15-port-relays
+15   hdrcache detailed route      920e5d1    -315.1        -51,684    +5.3 (FF)    n/a       16         188,493    15-port-relays
+15   hdrcache placement, lane     trial      -309.3        -98,456    n/a          n/a       n/a        n/a        15-port-relays
+     fences
 ==== ============================ ========== ============= ========== ============ ========= ========== ========== =================
