@@ -214,18 +214,26 @@ placement        PASS, 4 of 4
 gatesim          PASS, 22 of 22 on the routed netlist
 lvs              7 of 8 items, likewise (run 14's trace found 172 shorts)
 antenna          N/A, the kit has no antenna rules
-slack,           not ended when these figures were taken; the timing
-electrical,      reports that the slack check had written give setup
-clocks, sdc,     -324.9 ps at SS in ``func`` (1,219 of 95,455 endpoints,
-constrained,     the path of the flow's worst), hold -15.0 ps at SS and
-exceptions,      -25.1 ps at FF (11 and 2,027 endpoints, lane and scan
-parasitics,      paths by the crossbars' column 1), and -68.8 ps at SS in
-corners          ``shift`` from ``rst_n`` into the first register of its
-                 synchronizer, whose hold the flow repairs only in the
-                 functional mode
-routing, power,  not ended when these figures were taken
-ir, macros,
-grid
+parasitics       PASS, 3 of 3
+corners          PASS, 11 of 11
+power            PASS, 3 of 3 (the instance table sums to 142.8 mW)
+slack            FAIL, 27 of 36 items: setup -324.9 ps at SS in ``func``
+                 (1,215 of 92,010 endpoints, the path of the flow's
+                 worst), -39.6 ps at TT, outputs -13.5 ps (4 endpoints);
+                 hold -15.0 ps at SS, -17.1 ps at TT and -25.1 ps at FF
+                 (11, 83 and 2,027 endpoints, lane and scan paths by the
+                 crossbars' column 1), and in ``shift`` -68.8 ps at SS to
+                 -67.3 ps at FF from ``rst_n`` into the first register of
+                 its synchronizer, whose hold the flow repairs in the
+                 functional mode only
+electrical       FAIL, 7 of 13 items: 18 pins over the 120 ps slew limit
+                 at SS (worst 262.3 ps), 15 at TT and 11 at FF, in both
+                 modes; the port buffers' item passes
+clocks, sdc,     not ended when these figures were taken
+constrained,
+exceptions
+routing, ir,     not ended when these figures were taken
+macros, grid
 ================ ======================================================
 
 Own checks on this layout and the sign-off run's parasitics:

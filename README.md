@@ -27,9 +27,10 @@ setup -315.1 ps (TNS -51,684 ps) and hold +10.7 ps (SS) and +5.3 ps (FF).
 Relays in the commit direction as well were tried and left out, because
 they took the top to 113,990 synthesized cells, over the 102,000 that
 sign-off takes in one level. The top's sign-off checks were run in groups on
-that layout: structure, equiv, rtl, crossings, placement, gatesim and LVS
-passed, and the timing reports of its slack check give setup -324.9 ps (SS)
-and hold -25.1 ps (FF); DRC was not run, since at the top it needs hours
+that layout: structure, equiv, rtl, crossings, placement, gatesim, LVS,
+parasitics, corners and power passed, slack failed (setup -324.9 ps at SS,
+hold -25.1 ps at FF in `func` and -68.8 ps in `shift`) and electrical failed
+(18 pins over the slew limit at SS); DRC was not run, since at the top it needs hours
 beyond the session (see [runs/15-port-relays](runs/15-port-relays.rst)).
 Figures come from the runs in [runs/](runs/runs.rst): run 15 is the top's
 rebuild above, run 14 the rebuild of commit `9fb0f7f` with the slice's
@@ -42,8 +43,8 @@ CI run of commit `920e5d1` passed in 60 minutes.
 |---|---|---|---|
 | Setup WNS, slice, all modes and corners | >= 0 | +9.0 ps, sign-off (paths through the SRAMs are estimates: typical-only views) | 14, 12 |
 | Hold WNS, slice, all modes and corners | >= 0 | +10.9 ps, sign-off | 14, 12 |
-| Setup WNS, top, `func`, SS | >= 0 | -324.9 ps, from the timing reports of the sign-off run's slack check (1,219 of 95,455 endpoints; worst a fill lane's pop register into its clock gate's enable); the flow's extraction gave -315.1 ps: **missed** | 15 |
-| Hold WNS, top | >= 0 | -15.0 ps at SS and -25.1 ps at FF in `func` (11 and 2,027 endpoints), -68.8 ps at SS in `shift` (`rst_n` into its synchronizer), from the sign-off run's timing reports; the flow's extraction gave +10.7 ps and +5.3 ps: **missed** | 15 |
+| Setup WNS, top, `func`, SS | >= 0 | -324.9 ps, sign-off (1,215 of 92,010 endpoints; worst a fill lane's pop register into its clock gate's enable); -39.6 ps at TT; outputs -13.5 ps (4 endpoints); the flow's extraction gave -315.1 ps: **missed** | 15 |
+| Hold WNS, top | >= 0 | `func`: -15.0 ps at SS and -25.1 ps at FF (11 and 2,027 endpoints); `shift`: -68.8 ps at SS and -67.3 ps at FF (`rst_n` into its synchronizer, 12 and 2,030 endpoints), sign-off; the flow's extraction gave +10.7 ps and +5.3 ps in `func`: **missed** | 15 |
 | Top routing | no violation | 16 router violations after the repair rounds (42 after the first detailed route, most at the slices' south pins between x = 556 and 637 um); run 14 had 705: **missed** | 15 |
 | SLVT share | <= 25% of cells | 22.06% slice (run 14), 11.23% top (routed) | 14, 15 |
 | Hold buffers | < 7% of cell area, aim 5% | 5.02% slice (routed), over the aim; 3.54% top (routed) | 14, 15 |
@@ -52,10 +53,10 @@ CI run of commit `920e5d1` passed in 60 minutes.
 | Insertion delay, skew, flat | <= 650 ps, <= 120 ps | SS: 1,043.7 ps and 267.9 ps; FF: 766.3 ps and 171.8 ps (top registers 821.4 to 1,043.7 ps, slice registers 775.7 to 841.1 ps at SS; the latest are the AXI4-Lite registers): **missed** | 15 |
 | Flat timing, both levels | setup and hold >= 0 | not run: the project's script compares with each level's sign-off report, and the top has no complete one | 15 |
 | Port register skew, slice | 5% of the period | 22.6 ps, sign-off (runs 12 and 14 passed the same check) | 10, 14 |
-| Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off; top: 807 pins over at SS (worst 367 ps, into `u_slice_pipe5`), and 2,896 ports that meet logic with no buffer between, sign-off: **missed** | 10, 14 |
-| Power, workload | none | slice 48.84 mW; top 124 mW, as the drop analysis read it (the power check passed, 3 of 3) (estimates: the SRAMs' power is the 5 mW the limits state, and the top counts each slice by its Liberty view) | 14 |
+| Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off; top: 18 pins over at SS (worst 262.3 ps), 11 at FF, sign-off; every top port has its buffer: **missed** | 10, 15 |
+| Power, workload | none | slice 48.84 mW (run 14); top: the power check passed, 3 of 3, and its instance table sums to 142.8 mW (estimates: the SRAMs' power is the 5 mW the limits state, and the top counts each slice by its Liberty view) | 14, 15 |
 | Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off | 10, 14 |
-| Static IR drop, top share | 2% | not judged: the check's run was killed for memory after the drop analysis had written its logs, which give VDD 1.30% (9.1 mV) and VSS 9.72% (68.1 mV), the VSS maximum in the top row at the die's north edge, whose outer rail the strap vias do not reach: **missed** | 14 |
+| Static IR drop, top share | 2% | not judged: the check's run was killed for memory after the drop analysis had written its logs, which give VDD 1.30% (9.1 mV) and VSS 9.72% (68.1 mV), the VSS maximum in the top row at the die's north edge, whose outer rail the strap vias do not reach: **missed** (run 14's layout; on run 15's the check had not ended) | 14 |
 | B0 exposure, slice | <= 1.5% of instances | 0.07% (43 of 65,223 instances: nets over 90 ps, no hold endpoint under 5 ps), on the sign-off run's parasitics | 14 |
 | B0 exposure, top | <= 1.5% of instances | 1.97% (3,708 of 188,501 instances: 2,320 hold endpoints under 5 ps, nearly all at FF, and 1,388 data nets over 90 ps), on the sign-off parasitics: **missed** | 15 |
 | Read latency | <= 8 cycles | 7 cycles | bench |
@@ -98,16 +99,17 @@ Closed:
 Open, each with its figure in `signoff/pending`:
 
 - The top's sign-off. No whole run of the top has ended. Run 15's checks
-  were run in groups: structure, equiv, rtl, crossings, placement, gatesim
-  and LVS passed; slack, electrical, clocks, the constraint checks, routing,
-  power and IR drop had not ended when the figures were taken, and their
-  rows in `signoff/pending` give what is known. DRC was not run: at the top it cuts the
+  were run in groups: structure, equiv, rtl, crossings, placement, gatesim,
+  LVS, parasitics, corners and power passed; slack and electrical failed;
+  clocks, the constraint checks, routing, IR drop, macros and grid had not
+  ended when the figures were taken, and their rows in `signoff/pending`
+  give what is known. DRC was not run: at the top it cuts the
   GDS into about 600 windows at about 7 minutes a window and job (run 14),
   hours beyond the session, so the top has no DRC result.
-- The top's timing: setup -324.9 ps at SS (1,219 of 95,455 endpoints) and
+- The top's timing: setup -324.9 ps at SS (1,215 of 92,010 endpoints) and
   hold -25.1 ps at FF (2,027 endpoints) in `func`, and -68.8 ps in `shift`
-  from `rst_n` into its synchronizer, from the sign-off run's timing
-  reports. The worst paths run through the fill
+  from `rst_n` into its synchronizer, whose hold the flow repairs in the
+  functional mode only, at sign-off. The worst paths run through the fill
   crossbar's lanes, whose registers spread along the strip (a lane's head
   register from x = 493 to 869 um), to their clock gates' enables, and the
   repair on extracted wires lost 118 ps on them in the round that took the
@@ -152,7 +154,7 @@ Open, each with its figure in `signoff/pending`:
   nothing. Mutant 109 (the thread comparison of the slice's ring tail stuck
   at 0) is not analysed.
 
-RTL changes of this session, each with its reason:
+RTL changes of run 15, each with its reason:
 
 - `port_relay`, `slice_port_pipe`, `pb_port_pipe`: a two-entry relay with
   registered handshakes by each slice's fill crossbar group and at each read
