@@ -68,6 +68,7 @@ Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps) 
 15   hdrcache clock tree          920e5d1    -179.7        -1,088     -150.5 (SS)  n/a       n/a        n/a        15-port-relays
 15   hdrcache global route        920e5d1    -428.9 (est.) -133,054   -146.3 (SS)  0 edges   n/a        180,921    15-port-relays
 15   hdrcache detailed route      920e5d1    -315.1        -51,684    +5.3 (FF)    n/a       16         188,493    15-port-relays
+15   hdrcache sign-off, in groups 920e5d1    -324.9        -51,060    -25.1 (FF)   n/a       not run    188,493    15-port-relays
 15   hdrcache placement, lane     trial      -309.3        -98,456    n/a          n/a       n/a        n/a        15-port-relays
      fences
 ==== ============================ ========== ============= ========== ============ ========= ========== ========== =================
