@@ -232,8 +232,12 @@ electrical       FAIL, 7 of 13 items: 18 pins over the 120 ps slew limit
 clocks, sdc,     not ended when these figures were taken
 constrained,
 exceptions
-routing, ir,     not ended when these figures were taken
-macros, grid
+grid             PASS, 7 of 7
+ir               FAIL, 1 of 2 items: VSS 4.43% (31 mV) at a clock buffer
+                 in the south band (442.8, 5.4) um; VDD passes (1.23% in
+                 the drop analysis's log); run 14's VSS maximum of 9.72% in
+                 the north edge row is gone with that row
+routing, macros  not ended when these figures were taken
 ================ ======================================================
 
 Own checks on this layout and the sign-off run's parasitics:

@@ -28,9 +28,10 @@ Relays in the commit direction as well were tried and left out, because
 they took the top to 113,990 synthesized cells, over the 102,000 that
 sign-off takes in one level. The top's sign-off checks were run in groups on
 that layout: structure, equiv, rtl, crossings, placement, gatesim, LVS,
-parasitics, corners and power passed, slack failed (setup -324.9 ps at SS,
-hold -25.1 ps at FF in `func` and -68.8 ps in `shift`) and electrical failed
-(18 pins over the slew limit at SS); DRC was not run, since at the top it needs hours
+parasitics, corners, power and grid passed, slack failed (setup -324.9 ps at
+SS, hold -25.1 ps at FF in `func` and -68.8 ps in `shift`), electrical failed
+(18 pins over the slew limit at SS) and IR drop failed (VSS 4.43%); DRC was
+not run, since at the top it needs hours
 beyond the session (see [runs/15-port-relays](runs/15-port-relays.rst)).
 Figures come from the runs in [runs/](runs/runs.rst): run 15 is the top's
 rebuild above, run 14 the rebuild of commit `9fb0f7f` with the slice's
@@ -56,7 +57,7 @@ CI run of commit `920e5d1` passed in 60 minutes.
 | Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off; top: 18 pins over at SS (worst 262.3 ps), 11 at FF, sign-off; every top port has its buffer: **missed** | 10, 15 |
 | Power, workload | none | slice 48.84 mW (run 14); top: the power check passed, 3 of 3, and its instance table sums to 142.8 mW (estimates: the SRAMs' power is the 5 mW the limits state, and the top counts each slice by its Liberty view) | 14, 15 |
 | Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off | 10, 14 |
-| Static IR drop, top share | 2% | not judged: the check's run was killed for memory after the drop analysis had written its logs, which give VDD 1.30% (9.1 mV) and VSS 9.72% (68.1 mV), the VSS maximum in the top row at the die's north edge, whose outer rail the strap vias do not reach: **missed** (run 14's layout; on run 15's the check had not ended) | 14 |
+| Static IR drop, top share | 2% | VDD 1.23% (8.6 mV); VSS 4.43% (31 mV) at a clock buffer in the south band, sign-off (run 14: VSS 9.72% in the north edge row, now dropped): **missed** | 15 |
 | B0 exposure, slice | <= 1.5% of instances | 0.07% (43 of 65,223 instances: nets over 90 ps, no hold endpoint under 5 ps), on the sign-off run's parasitics | 14 |
 | B0 exposure, top | <= 1.5% of instances | 1.97% (3,708 of 188,501 instances: 2,320 hold endpoints under 5 ps, nearly all at FF, and 1,388 data nets over 90 ps), on the sign-off parasitics: **missed** | 15 |
 | Read latency | <= 8 cycles | 7 cycles | bench |
@@ -100,9 +101,9 @@ Open, each with its figure in `signoff/pending`:
 
 - The top's sign-off. No whole run of the top has ended. Run 15's checks
   were run in groups: structure, equiv, rtl, crossings, placement, gatesim,
-  LVS, parasitics, corners and power passed; slack and electrical failed;
-  clocks, the constraint checks, routing, IR drop, macros and grid had not
-  ended when the figures were taken, and their rows in `signoff/pending`
+  LVS, parasitics, corners, power and grid passed; slack, electrical and IR
+  drop (VSS 4.43%) failed; clocks, the constraint checks, routing and macros
+  had not ended when the figures were taken, and their rows in `signoff/pending`
   give what is known. DRC was not run: at the top it cuts the
   GDS into about 600 windows at about 7 minutes a window and job (run 14),
   hours beyond the session, so the top has no DRC result.
