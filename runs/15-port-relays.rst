@@ -229,15 +229,16 @@ slack            FAIL, 27 of 36 items: setup -324.9 ps at SS in ``func``
 electrical       FAIL, 7 of 13 items: 18 pins over the 120 ps slew limit
                  at SS (worst 262.3 ps), 15 at TT and 11 at FF, in both
                  modes; the port buffers' item passes
-clocks, sdc,     not ended when these figures were taken
-constrained,
-exceptions
+clocks, sdc,     not ended when the work stopped: they waited behind the
+constrained,     slack check's audit of its SS constraints, which had run
+exceptions       for over an hour
 grid             PASS, 7 of 7
 ir               FAIL, 1 of 2 items: VSS 4.43% (31 mV) at a clock buffer
                  in the south band (442.8, 5.4) um; VDD passes (1.23% in
                  the drop analysis's log); run 14's VSS maximum of 9.72% in
                  the north edge row is gone with that row
-routing, macros  not ended when these figures were taken
+macros           PASS, 7 of 7
+routing          not ended when the work stopped (tracing its tiles)
 ================ ======================================================
 
 Own checks on this layout and the sign-off run's parasitics:

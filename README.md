@@ -28,7 +28,7 @@ Relays in the commit direction as well were tried and left out, because
 they took the top to 113,990 synthesized cells, over the 102,000 that
 sign-off takes in one level. The top's sign-off checks were run in groups on
 that layout: structure, equiv, rtl, crossings, placement, gatesim, LVS,
-parasitics, corners, power and grid passed, slack failed (setup -324.9 ps at
+parasitics, corners, power, grid and macros passed, slack failed (setup -324.9 ps at
 SS, hold -25.1 ps at FF in `func` and -68.8 ps in `shift`), electrical failed
 (18 pins over the slew limit at SS) and IR drop failed (VSS 4.43%); DRC was
 not run, since at the top it needs hours
@@ -92,7 +92,8 @@ Closed:
 - The top routed to GDS (run 15), with its scan chains shifting and no
   control output unknown after reset on the routed netlist, hold met in the
   flow's extracted timing, and the sign-off command's structure, equiv, rtl,
-  crossings, placement and gatesim checks passing on it.
+  crossings, placement, gatesim, LVS, parasitics, corners, power, grid and
+  macros checks passing on it.
 - Relays in the fill direction (`port_relay`), by each slice's crossbar
   group and at each read port's pins, with the top's size inside the
   sign-off command's one-level limit.
@@ -101,9 +102,11 @@ Open, each with its figure in `signoff/pending`:
 
 - The top's sign-off. No whole run of the top has ended. Run 15's checks
   were run in groups: structure, equiv, rtl, crossings, placement, gatesim,
-  LVS, parasitics, corners, power and grid passed; slack, electrical and IR
-  drop (VSS 4.43%) failed; clocks, the constraint checks, routing and macros
-  had not ended when the figures were taken, and their rows in `signoff/pending`
+  LVS, parasitics, corners, power, grid and macros passed; slack,
+  electrical and IR drop (VSS 4.43%) failed; clocks, the constraint checks
+  (sdc, constrained, exceptions) and routing had not ended when the work
+  stopped, the first four behind the slack check's audit of its SS
+  constraints, which had run for over an hour, and their rows in `signoff/pending`
   give what is known. DRC was not run: at the top it cuts the
   GDS into about 600 windows at about 7 minutes a window and job (run 14),
   hours beyond the session, so the top has no DRC result.
