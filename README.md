@@ -32,7 +32,7 @@ parasitics, corners, power, grid and macros passed, slack failed (setup -324.9 p
 SS, hold -25.1 ps at FF in `func` and -68.8 ps in `shift`), electrical failed
 (18 pins over the slew limit at SS) and IR drop failed (VSS 4.43%); DRC was
 not run, since at the top it needs hours
-beyond the session (see [runs/15-port-relays](runs/15-port-relays.rst)).
+beyond the time this run had (see [runs/15-port-relays](runs/15-port-relays.rst)).
 Figures come from the runs in [runs/](runs/runs.rst): run 15 is the top's
 rebuild above, run 14 the rebuild of commit `9fb0f7f` with the slice's
 sign-off run, run 12 the slice's previous whole sign-off run. The clean-clone
@@ -109,7 +109,7 @@ Open, each with its figure in `signoff/pending`:
   constraints, which had run for over an hour, and their rows in `signoff/pending`
   give what is known. DRC was not run: at the top it cuts the
   GDS into about 600 windows at about 7 minutes a window and job (run 14),
-  hours beyond the session, so the top has no DRC result.
+  hours beyond the time this run had, so the top has no DRC result.
 - The top's timing: setup -324.9 ps at SS (1,215 of 92,010 endpoints) and
   hold -25.1 ps at FF (2,027 endpoints) in `func`, and -68.8 ps in `shift`
   from `rst_n` into its synchronizer, whose hold the flow repairs in the
