@@ -98,6 +98,7 @@ package hdr_ref_model;
     int          head_end;
     int          tail_count;
     logic [23:0] tail_line;
+    int          fill_tail;
     logic [7:0]  bytes [256];
     bit          known [256];
 
@@ -132,6 +133,7 @@ package hdr_ref_model;
       head_end = 0;
       tail_count = 0;
       tail_line = '0;
+      fill_tail = 0;
       foreach (known[x]) begin
         known[x] = 0;
       end
@@ -146,6 +148,8 @@ package hdr_ref_model;
         word[23:16] = 8'(head_end);
         word[31:24] = (tail_count == 32) ? 8'd0 : 8'(tail_count);
         word[55:32] = tail_line;
+        // The model's own field, not part of a STATUS answer: the tail start that the fill gave
+        word[63:56] = 8'(fill_tail);
       end
       return word;
     endfunction
@@ -198,8 +202,8 @@ package hdr_ref_model;
             break;
           end
         end
-        allowed = {allowed, $sformatf(" %014h", log_word[k])};
-        if (log_word[k] === got) begin
+        allowed = {allowed, $sformatf(" %014h", log_word[k][55:0])};
+        if ({8'h00, log_word[k][55:0]} === got) begin
           if (log_sequence[k] > visible_from) begin
             visible_from = log_sequence[k];
           end
@@ -229,7 +233,9 @@ package hdr_ref_model;
           if (seen_state != WIN_READY) begin
             return ST_NOT_READY;
           end
-          if (length == 0 || int'(offset) < start || int'(offset) > finish || finish + count + length > 256) begin
+          // The header may grow by at most the 64 bytes of headroom since its fill
+          if (length == 0 || int'(offset) < start || int'(offset) > finish || finish + count + length > 256
+              || finish + length > int'(word[63:56]) + 64) begin
             return ST_BAD_ARG;
           end
           return ST_OK;
@@ -436,6 +442,7 @@ package hdr_ref_model;
           end
           head_start = int'(data[7:0]);
           head_end = tail_start;
+          fill_tail = tail_start;
           tail_count = 32 - tail_start % 32;
           tail_line = data[39:16];
           state = WIN_FILLING;

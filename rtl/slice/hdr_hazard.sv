@@ -121,6 +121,9 @@ module hdr_hazard
   logic [4:0]   tail_count [THREAD_COUNT];
   logic [23:0]  tail_line [THREAD_COUNT];
   logic [7:0]   tail_end [THREAD_COUNT];
+  // Lines that the header and tail may fill, counted from line 0: the fill's boundary line plus the
+  // tail line and the 64 bytes of headroom. INSERT is refused where its last byte would pass them.
+  logic [3:0]   growth_limit [THREAD_COUNT];
   logic [3:0]   outstanding [THREAD_COUNT];
   logic [THREAD_COUNT-1:0] commit_done;
 
@@ -131,11 +134,10 @@ module hdr_hazard
   logic [4:0]   s1_tail_count;
   logic [23:0]  s1_tail_line;
   logic [7:0]   s1_tail_end;
+  logic [3:0]   s1_growth_limit;
   logic [5:0]   s1_length;
   logic         s1_length_ok;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [8:0]   s1_insert_end;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]   s1_delete_end;
   logic         s1_after_start;
   logic [1:0]   s1_status;
@@ -319,6 +321,7 @@ module hdr_hazard
   // The last tail byte decides the first line of a DELETE, which is on the path into the macros. It is
   // looked up with a copy of the thread field to keep the fan-out of that path small.
   assign s1_tail_end = tail_end[request_lookup_thread];
+  assign s1_growth_limit = growth_limit[request_thread];
 
   // Decode the length code
   always_comb begin
@@ -332,7 +335,9 @@ module hdr_hazard
 
   assign s1_length_ok = (request_mask != 32'd0) & ((request_mask & (request_mask + 32'd1)) == 32'd0);
 
-  // Window bounds
+  // Window bounds. An INSERT may end no later than the last byte of line growth_limit - 1, which
+  // bounds the header's net growth since its fill to 64 bytes (head_end + n <= tail start + 64) and
+  // keeps it inside the window.
   assign s1_insert_end = {1'b0, s1_tail_end} + {3'b000, s1_length};
   assign s1_delete_end = {1'b0, request_offset} + {3'b000, s1_length};
   assign s1_after_start = request_offset >= {3'b000, s1_head_start};
@@ -347,7 +352,7 @@ module hdr_hazard
         if (s1_state != WIN_READY) begin
           s1_status = ST_NOT_READY;
         end
-        else if (!s1_length_ok || !s1_after_start || request_offset > s1_head_end || s1_insert_end[8]) begin
+        else if (!s1_length_ok || !s1_after_start || request_offset > s1_head_end || s1_insert_end[8:5] >= s1_growth_limit) begin
           s1_status = ST_BAD_ARG;
         end
         else begin
@@ -1003,6 +1008,7 @@ module hdr_hazard
         tail_count[t] <= 5'd0;
         tail_line[t] <= 24'd0;
         tail_end[t] <= 8'd0;
+        growth_limit[t] <= 4'd0;
         outstanding[t] <= 4'd0;
         commit_done[t] <= 1'b0;
       end
@@ -1023,6 +1029,7 @@ module hdr_hazard
           tail_count[t] <= 5'd0 - descriptor_tail[4:0];
           tail_line[t] <= fill_descriptor[39:16];
           tail_end[t] <= {descriptor_tail[7:5], 5'd31};
+          growth_limit[t] <= {1'b0, descriptor_tail[7:5]} + 4'd3;
         end
 
         if (stream_take && prep_thread == 5'(t)) begin

@@ -285,13 +285,15 @@ module axil_regs (
     );
   end
 
-  // Pass CTRL to the core. The last value is held while the AXI domain is in reset.
+  // Pass CTRL to the core. A core reset loads CTRL itself while the AXI domain is out of reset, so
+  // that a disabled slice stays disabled across it, and CTRL's reset value while both are in reset.
+  // The last value is held while the AXI domain alone is in reset.
   always_ff @(posedge clk) begin
-    if (west_q2) begin
-      slice_enable <= CTRL_RESET;
-    end
-    else if (!axi_any) begin
+    if (!axi_any) begin
       slice_enable <= ctrl;
+    end
+    else if (west_q2) begin
+      slice_enable <= CTRL_RESET;
     end
   end
 

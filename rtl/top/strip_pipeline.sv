@@ -52,14 +52,11 @@ module strip_pipeline (
 
   assign chain_enable[0] = slice_enable;
 
+  // The configuration is not reset here: the core's copy of CTRL keeps its value across a core
+  // reset, and these registers pass it on as they do at any other time.
   always_ff @(posedge clk) begin
     for (int k = 1; k < 4; k++) begin
-      if (chain_reset[k]) begin
-        chain_enable[k] <= '1;
-      end
-      else begin
-        chain_enable[k] <= chain_enable[k-1];
-      end
+      chain_enable[k] <= chain_enable[k-1];
     end
   end
 
@@ -74,12 +71,12 @@ module strip_pipeline (
   end
 
   always_ff @(posedge clk) begin
-    west_pad_enable[0] <= west_pad_reset[0] ? '1 : chain_enable[0];
-    west_pad_enable[1] <= west_pad_reset[1] ? '1 : west_pad_enable[0];
-    west_pad_enable[2] <= west_pad_reset[2] ? '1 : west_pad_enable[1];
-    column1_pad_enable[0] <= column1_pad_reset[0] ? '1 : chain_enable[1];
-    column1_pad_enable[1] <= column1_pad_reset[1] ? '1 : column1_pad_enable[0];
-    column2_pad_enable <= column2_pad_reset ? '1 : chain_enable[2];
+    west_pad_enable[0] <= chain_enable[0];
+    west_pad_enable[1] <= west_pad_enable[0];
+    west_pad_enable[2] <= west_pad_enable[1];
+    column1_pad_enable[0] <= chain_enable[1];
+    column1_pad_enable[1] <= column1_pad_enable[0];
+    column2_pad_enable <= chain_enable[2];
   end
 
   assign tap_reset = {chain_reset[3], column2_pad_reset, column1_pad_reset[1], west_pad_reset[2]};
@@ -101,12 +98,7 @@ module strip_pipeline (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (tap_reset[(i + 1) / 2 > 3 ? 3 : (i + 1) / 2]) begin
-        leaf_enable[i] <= 1'b1;
-      end
-      else begin
-        leaf_enable[i] <= tap_enable[(i + 1) / 2 > 3 ? 3 : (i + 1) / 2][i];
-      end
+      leaf_enable[i] <= tap_enable[(i + 1) / 2 > 3 ? 3 : (i + 1) / 2][i];
     end
   end
 
