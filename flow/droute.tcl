@@ -26,6 +26,9 @@ puts "Saved $block_dir/5_2_droute.odb"
 
 # Repair what the routed wires break, slew to B0's limit and hold at both
 # corners, then route the changes
+if {![info exists routed_hold_margin]} {
+  set routed_hold_margin $hold_margin
+}
 unset_dont_use $hold_cells
 lift_scan_enable
 if {![run_hook routed_repair]} {
@@ -34,7 +37,7 @@ if {![run_hook routed_repair]} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin 10
   repair_timing -setup {*}$setup_repair_options
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  repair_timing -hold -hold_margin $routed_hold_margin -max_buffer_percent 10
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $report_dir/5_2_route.drc.rpt

@@ -169,12 +169,18 @@ repair_timing -setup -repair_tns 100 {*}$setup_repair_options
 # stands. Paths between registers wait for the extracted wires: estimates
 # from the placement price the trunk on the lowest layers, and a repair of
 # all paths here took about 10,000 hold buffers.
+# The reset pins are repaired too: the functional mode drops their hold,
+# since they meet synchronizers, but the shift mode times it against the
+# tester's budget (-68.8 ps at SS into the first register, run 15).
 set internal_starts [concat [all_registers] [get_cells u_slice*]]
+set reset_ports [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from $internal_starts
+unset_path_exceptions -hold -from $reset_ports
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 set_dont_use $hold_cells
 unset_path_exceptions -hold -from $internal_starts
+set_false_path -hold -from $reset_ports
 detailed_placement
 check_placement
 

@@ -43,6 +43,11 @@ set clock_skew_goal 30
 # Hold is repaired to 10 ps, so that B0's 5 ps more uncertainty finds slack
 set hold_margin 10
 
+# On the routed wires hold is repaired to 35 ps. Sign-off timed run 15's top
+# about 30 ps worse at FF than the flow's own extraction (-25.1 ps against
+# +5.3 ps), on 2,027 endpoints by the crossbars' column 1.
+set routed_hold_margin 35
+
 # Global routing keeps the platform's reserve of a quarter of each layer
 set routing_adjustment 0.25
 
