@@ -15,7 +15,7 @@ proc hook_trunk_first_route {first_nets options} {
 
 # Repair setup, hold and slew on extracted wires, rerouting each round
 proc hook_routed_repair {} {
-  repair_routed_timing -hold_margin $::hold_margin \
+  repair_routed_timing -hold_margin $::routed_hold_margin \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
     -design_args [list -slew_margin $::slew_margin -cap_margin 10 -case_ports] -repair_args $::setup_repair_options
 }
