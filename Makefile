@@ -43,7 +43,7 @@ all: synth eq
 # Lint
 lint:
 	$(call need,$(TOP_RTL),design.json)
-	$(call lint_run,hdrcache,$(filter rtl/macro/%,$(DESIGN_RTL)),$(TOP_RTL))
+	$(call lint_run,hdrcache,$(wildcard rtl/macro/*.sv),$(TOP_RTL))
 
 # Testbench in the simulator, every run that design.json lists
 sim: $(BUILD)/sim/pass
