@@ -104,9 +104,11 @@ axi_clken   High in every second ``clk`` cycle and low in the others, from a
             register on ``clk``. The block gates ``clk`` with it, so the
             AXI4-Lite port is sampled at every second rising edge of ``clk``,
             at which ``axi_clken`` was high. Your AXI4-Lite master must run on
-            a clock of the same phase. Keep ``axi_clken`` toggling whenever
-            the AXI domain is to work, and during and after ``axi_rst_n``,
-            because the AXI reset synchronizer runs on the gated clock.
+            a clock of the same phase. ``axi_clken`` may stay low while no AXI
+            transfer is in progress and ``axi_rst_n`` is high, and may restart
+            in either phase. The AXI master then follows the new phase. Keep
+            it toggling during and after ``axi_rst_n``, because the AXI reset
+            synchronizer runs on the gated clock.
 =========== ===================================================================
 
 In scan shift ``test_mode`` and ``scan_en`` are held high, the AXI clock gate
@@ -176,9 +178,10 @@ activity and is not yet known.
 Hand-off views
 --------------
 
-The views are built by the Makefile from the routed database of each
-revision, A0 and B0. ``make views`` builds them, and ``make signoff`` rebuilds
-every level from a clean checkout and signs it off.
+The views are to be built from the routed database of each revision, A0 and
+B0. The Makefile has no ``views`` target yet, and the B0 revision is not built
+yet. The top's hand-off views in LEF, Liberty and SDC are not written.
+``make signoff`` rebuilds every level from a clean checkout and signs it off.
 
 =========== ================================================================
 View        Contents

@@ -147,7 +147,7 @@ tail bytes at ``head_end`` to ``head_end + tail_count - 1``. The tail bytes are
 the tail's first bytes up to the end of its packet-buffer line, so the tail
 ends exactly at the end of line ``tail_line``. The invariant
 ``head_end + tail_count <= 256`` always holds. Bytes outside these two ranges
-hold unspecified values, except where a WRITE has put data.
+keep what the fill or a WRITE put there, except as INSERT and DELETE state.
 
 Fill
 ----
@@ -179,9 +179,9 @@ in ``data`` and its window line number in ``line``.
 
 A descriptor for an EMPTY window sets the fields (``head_end`` = tail start,
 ``tail_count`` = 32 - tail start mod 32) and moves the window to FILLING. A
-line beat for a FILLING window writes the line. The tail line moves the window
-to READY once it is written. Every line of the window from ``b + 1`` up is
-unspecified after a fill.
+line beat for a FILLING window writes all 32 bytes of its line. The tail line
+moves the window to READY once it is written. Every line of the window from
+``b + 1`` up is unspecified after a fill.
 
 A beat that does not fit is dropped and counted in the slice's fill-drop
 counter, and the window is left as it is. Such beats are: a descriptor for a
@@ -231,9 +231,12 @@ INSERT
     ``head_end + tail_count - 1`` move ``n`` bytes up, and data bytes 0 to
     ``n - 1`` take bytes ``offset`` to ``offset + n - 1``. ``head_end`` grows
     by ``n``. The window must be READY, ``offset`` must lie from
-    ``head_start`` to ``head_end``, and ``head_end + tail_count + n`` must be
-    at most 256. Bytes above the new ``head_end + tail_count - 1`` become
-    unspecified.
+    ``head_start`` to ``head_end``, and ``head_end + n`` must be at most the
+    fill descriptor's tail start plus 64. This is
+    ``head_end + tail_count + n <= 32 (b + 3)``, with ``b`` the boundary line,
+    so the header grows by at most 64 bytes between its fill and its commit
+    and never passes the window's end. Bytes above the new
+    ``head_end + tail_count - 1`` become unspecified.
 
 DELETE
     The length ``n`` is given by ``mask`` as for INSERT. Window bytes from
@@ -268,8 +271,9 @@ Status Name      Meaning
 ====== ========= ===============================================================
 0      OK        done
 1      NOT_READY the window's state does not allow the op
-2      BAD_ARG   a length code that is not ``2**n - 1``, or an offset or
-                 length outside the bounds above
+2      BAD_ARG   a length code that is not ``2**n - 1``, an offset or length
+                 outside the bounds above, or an INSERT with
+                 ``head_end + n`` over the fill's tail start plus 64
 3      BAD_OP    op 7
 ====== ========= ===============================================================
 
@@ -290,7 +294,7 @@ written is ``tail_line``. The first line written is
 ``(head_start + D) mod 32`` up have their mask bit set. Every other line is
 written whole. No byte outside the header and the tail bytes is written, so
 the packet buffer needs free space in front of the packet only for the
-header's growth (at most 64 bytes).
+header's growth, which INSERT keeps to 64 bytes.
 
 A commit's lines may leave through any write-back port, in any order, and
 interleave with other commits' lines. Each line carries its own address.
@@ -363,8 +367,11 @@ descriptor for a busy window                   dropped and counted
 RELEASE during a fill                          window EMPTY; later beats of that fill dropped
 several read ports to one slice                round-robin among the ports; a port's beats stay
                                                in order
-several slices committing                      up to four lines a cycle, one a port; round-robin
-                                               among slices; order between slices is free
+several slices committing                      up to four lines a cycle, one a port; no slice
+                                               starves, and each port's slot in a group
+                                               alternates between the group's slices and the
+                                               lines from farther groups, so the shares between
+                                               slices are free; order between slices is free
 write-back port not ready                      the line waits; the commit's response waits for it
 AXI access during a core reset                 completes normally; counters read 0
 core request during an AXI reset               completes normally on the last CTRL value that
@@ -385,7 +392,8 @@ Reset                   Effect
 ======================= ==================================================================
 core reset alone        every window EMPTY, every edit, fill beat, commit line and response
                         in flight dropped, every counter 0; the AXI registers keep their
-                        values, and the AXI port works throughout
+                        values, a slice disabled in CTRL stays disabled, and the AXI
+                        port works throughout
 AXI reset alone         the AXI registers return to their reset values, and an AXI
                         transfer in progress is lost; the core keeps running and picks up
                         the reset values of CTRL within a few cycles
@@ -406,16 +414,20 @@ Clocks
 
 ``clk`` is the core clock. ``axi_clk`` is ``clk`` gated by ``axi_clken`` in
 one clock gate, so it has a rising edge at every second ``clk`` rising edge,
-at which ``axi_clken`` was high. ``axi_clken`` must be high in every second
-``clk`` cycle and low in the others. ``test_mode`` opens the gate.
+at which ``axi_clken`` was high. When it runs, ``axi_clken`` is high in every
+second ``clk`` cycle and low in the others. ``axi_clken`` may stay low while no
+AXI transfer is in progress and ``axi_rst_n`` is high, and may restart in
+either phase. The AXI master then follows the new phase. ``test_mode`` opens
+the gate.
 
 AXI4-Lite registers
 -------------------
 
-Every register is 32 bits wide, aligned on 4 bytes. Addresses not listed read
-0 and ignore writes. Every response is OKAY. ``wstrb`` applies byte by byte to
-RW registers. A write address and its data may arrive in either order; the
-port accepts one write and one read at a time.
+Every register is 32 bits wide, aligned on 4 bytes. Address bits 1:0 are
+ignored. Addresses not listed read 0 and ignore writes. Every response is OKAY.
+``wstrb`` applies byte by byte to every register, so a CLEAR write with
+``wstrb[0]`` low clears nothing. A write address and its data may arrive in
+either order; the port accepts one write and one read at a time.
 
 =============== ======= ====== ==========================================================
 Address         Name    Access Description
@@ -432,13 +444,16 @@ Address         Name    Access Description
 =============== ======= ====== ==========================================================
 
 Counters are 32 bits, wrap, run on ``clk``, and are cleared by a core reset
-and by CLEAR. A REQS or WBACK event is counted within 16 ``clk`` cycles of
-its transfer at the pins. A LINES or DROPS event is counted within 16 ``clk``
-cycles of the moment the slice sends the line or judges the beat, which can
-come later than the beat's transfer at the read port while the slice's fill
-path is held up by bank traffic or backpressure. A counter never counts an
-event before its transfer at the pins, and once the block has had no
-transfer on any port for 32 cycles every counter is exact.
+and by CLEAR. A CLEAR sets every counter to 0 at the second ``clk`` edge after
+the edge at which ``s_axi_bvalid`` rises. An event whose transfer comes within
+16 cycles before that edge may still be counted after it. A REQS or WBACK
+event is counted within 16 ``clk`` cycles of its transfer at the pins. A LINES
+or DROPS event is counted within 16 ``clk`` cycles of the moment the slice
+sends the line or judges the beat, which can come later than the beat's
+transfer at the read port while the slice's fill path is held up by bank
+traffic or backpressure. A counter never counts an event before its transfer
+at the pins, and once the block has had no transfer on any port for 32 cycles
+every counter is exact.
 
 A slice whose ``slice_enable`` bit is 0 holds its request ready low, and
 finishes what it has accepted. Fills and commits go on.

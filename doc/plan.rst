@@ -92,9 +92,11 @@ Word        2t    2t    2t    2t    2t + 1 2t + 1 2t + 1 2t + 1
 Fill
     A fill writes window lines 0 up to the boundary line, the line that holds
     the tail's first byte. That is at most line 5, so at least the top 64 bytes
-    of every window are free for inserts. The window keeps the packet buffer's
-    byte alignment, and the tail bytes of the boundary line stay right behind
-    the header.
+    of every window are free for inserts. An INSERT is refused where the
+    header would grow by more than those 64 bytes since its fill, so no commit
+    writes more than 64 bytes in front of the packet's first byte as filled.
+    The window keeps the packet buffer's byte alignment, and the tail bytes of
+    the boundary line stay right behind the header.
 
 Edits
     Every edit is a walk of one line per cycle that holds the slice's request
@@ -296,12 +298,12 @@ Mean cell area for 34,000 cells 4,848 / 34,000                           0.143 u
 The mean of 0.143 um\ :sup:`2` is tight. A scan flip-flop (``SDFHx1``) is
 0.365 um\ :sup:`2` and a typical gate about 0.10 um\ :sup:`2`, so the outline
 holds only while a slice has fewer than about 5,500 flip-flops. The registers
-of the slice's structure (see Slice) come to about 10,900.
+of the slice's structure (see Slice) come to about 11,150.
 
 ========================================== ================================ ==========
 Registers                                  Arithmetic                       Bits
 ========================================== ================================ ==========
-Thread state                               32 x 53                          1,696
+Thread state                               32 x 61                          1,952
 Request queue, fill queue, fill write      2 x 304 + 2 x 266 + 264          1,404
 Bank outputs and forward registers         6 x 256                          1,536
 S4 aligner, merge, residue and splice      5 x 256 + 61                     1,341
@@ -309,15 +311,15 @@ Write buffers                              4 x (256 + 6)                    1,04
 Response head and queue                    8 x 266                          2,128
 Commit queue                               5 x 317                          1,585
 Slots, commit stream and credits                                            about 200
-Total                                                                       about 10,900
+Total                                                                       about 11,150
 ========================================== ================================ ==========
 
-With 23,100 other cells that is 10,900 x 0.365 + 23,100 x 0.10 = 6,289
-um\ :sup:`2` of cells, and at 62% a core of 6,289 / 0.62 + 6,881 = 17,024
-um\ :sup:`2`, or about 162 x 105 um. The floorplan script sets the slice's
+With 22,850 other cells that is 11,150 x 0.365 + 22,850 x 0.10 = 6,355
+um\ :sup:`2` of cells, and at 62% a core of 6,355 / 0.62 + 6,881 = 17,131
+um\ :sup:`2`, or about 163 x 105 um. The floorplan script sets the slice's
 width this way, from the synthesized cell area. The strip then is
-45 + 8 x 162 + 70 + 5 = 1,416 um long, which is over 7:1 at a height of 195 um
-(7.26) and within it at 206 um (6.87). A slice of 148 x 115 um keeps the strip
+45 + 8 x 163 + 70 + 5 = 1,424 um long, which is over 7:1 at a height of 195 um
+(7.30) and within it at 206 um (6.91). A slice of 148 x 115 um keeps the strip
 at about 1,304 um and the aspect between 6.0 and 6.4. The first synthesis
 decides between them before the outline is frozen. A longer strip also moves
 slice 7's clock pin east (see Clock tree).
@@ -606,12 +608,25 @@ prints these figures, which the top's sign-off holds as goals.
      - at least 1.0
    * - commit_lines_per_cycle
      - lines committed per cycle by the slowest slice, with the write-back
-       ports free
+       ports free, the slowest over commit lengths of 1 to 8 lines
      - at least 1.0
    * - writeback_lines_per_cycle
      - lines written back per cycle by the block, with all ports ready and every
        packet at the same line alignment
      - at least 4.0
+
+Short commits are limited by the response credits (see Slice, Responses and
+credits). The workload run measured these rates on one slice with every
+write-back port ready, so the requirement of one line per cycle is missed for
+commits shorter than about six lines.
+
+============ ===============
+Commit lines Lines per cycle
+============ ===============
+1            0.36
+2            0.625
+6            0.99
+============ ===============
 
 .. include:: plan/models.rst
 

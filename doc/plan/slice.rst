@@ -134,7 +134,11 @@ started with. The response of a walk is sent with its last slot.
 
 The checks use the thread's fields as they are in the cycle in which the
 first slot leaves S1. A request that waits in S1 is checked again in every
-cycle, so a fill that makes the window READY during the wait is seen.
+cycle, so a fill that makes the window READY during the wait is seen. An
+INSERT gets BAD_ARG when ``(tail_end + n) / 32`` reaches the thread's
+``growth_limit``, which the descriptor sets to the boundary line plus 3. This
+is the interface's bound ``head_end + n <= tail start + 64``, so the header
+grows by at most the 64 bytes of headroom since its fill.
 
 In-flight table and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -301,7 +305,8 @@ sources.
 
 On an idle slice, with no request, walk, commit stream or buffered edit
 pending, a line beat is written at most 16 cycles after it is taken at the
-pins, so the window reads READY 16 cycles after its tail beat.
+pins, so a request accepted at the pins 16 or more cycles after the tail
+beat's transfer sees the window READY.
 
 Responses and credits
 ~~~~~~~~~~~~~~~~~~~~~
@@ -321,10 +326,12 @@ response in slot order. A COMMIT that fails with NOT_READY also answers in
 slot order.
 
 A COMMIT holds its credit until its response leaves, so at most eight
-commits are under way at once. When acknowledgements take long, the commit
-queue can run empty and the stream waits between commits. With acknowledgements
-within 4 cycles of ``cmt_valid`` the stream reads one window line in every
-cycle.
+commits are under way at once. A lone one-line COMMIT is answered 25 edges
+after the pins accept it, so a slice completes at most eight commits per round
+trip. With every write-back port ready, the stream reads one window line per
+cycle for commits of about six lines or more. Shorter commits are limited by
+the 8 response credits and give fewer lines per cycle (see Verification for
+the measured rates).
 
 Per-thread state
 ~~~~~~~~~~~~~~~~
@@ -338,11 +345,12 @@ head_end        8     first tail byte
 tail_count      5     tail bytes held, 1 to 32, with 32 held as 0
 tail_line       24    packet-buffer line of the first tail byte
 tail_end        8     last tail byte, ``head_end + tail_count - 1``
+growth_limit    4     line that an INSERT may not reach, boundary line + 3
 outstanding     4     commit lines not yet acknowledged
 commit_done     1     COMMIT response ready to send
 =============== ===== =====================================================
 
-That is 57 bits a thread and 1,824 flip-flops a slice. STATUS reads the first
+That is 61 bits a thread and 1,952 flip-flops a slice. STATUS reads the first
 five fields, with zeros for an EMPTY window. There is no count of edits in
 flight for each thread, because the in-flight table holds every edit line
 that has left S1 and is compared with the thread directly. A commit and a

@@ -58,7 +58,8 @@ Edge Event after ``rst_n`` falls
 6    ready registers loaded low (``thr{i}_req_ready``, ``pbr{j}_ready``);
      the last transfer is accepted at this edge
 7    first edge that refuses a transfer
-8    every register of the core cleared; ``STATUS`` bit 0 reads 1
+8    every register of the core cleared except the configuration
+     registers; ``STATUS`` bit 0 reads 1
 ==== ==================================================================
 
 After ``rst_n`` rises, the same chain runs with the same depths. The core
@@ -69,8 +70,8 @@ zero until edge 13, so that event pulses left in the event pipelines are not
 counted.
 
 A core reset alone leaves the AXI domain running: the AXI registers keep
-their values, and an AXI read of a counter returns 0 while the core is in
-reset.
+their values, ``CTRL`` keeps applying to the slices (see Configuration), and
+an AXI read of a counter returns 0 while the core is in reset.
 
 AXI reset
 ~~~~~~~~~
@@ -93,7 +94,8 @@ registers are loaded high at edge 4, and the first address or data is
 accepted at edge 5. The core keeps running. The register that passes ``CTRL``
 to the core stops loading while the synchronizer output or either AXI reset
 register is high, so the slices keep the last value that they had. They pick
-up 0xFF once the AXI domain has left reset.
+up 0xFF once the AXI domain has left reset. While the core is in reset as
+well, the register loads 0xFF, the reset value of ``CTRL``.
 
 Thread-port stages
 ~~~~~~~~~~~~~~~~~~
@@ -327,14 +329,16 @@ Configuration
 ~~~~~~~~~~~~~
 
 ``CTRL.slice_enable`` is copied into a ``clk`` register at the west end at
-every edge (see AXI reset for the exception), and runs through the same
-columns and padding as the core reset. Every configuration register is set to
-all ones while the reset register beside it is high, so the slices start
-enabled. The bit closes only the thread-port stage at the pins. Each slice's
-``cfg_enable`` pin is tied high, so a disabled slice takes every request that
-its stage has already accepted, even when a line walk or the response credits
-stall it at the moment the stage closes. Counted from the ``axi_clk`` edge
-that writes ``CTRL``, the new bit reaches:
+every edge, during a core reset as well (see AXI reset for the exception),
+and runs through the same columns and padding as the core reset. The
+configuration registers are not reset. After an AXI reset ``CTRL`` is 0xFF and
+every slice is enabled. A core reset alone keeps the value of ``CTRL``, so a
+slice whose ``slice_enable`` bit is 0 stays disabled across it. The bit closes
+only the thread-port stage at the pins. Each slice's ``cfg_enable`` pin is
+tied high, so a disabled slice takes every request that its stage has already
+accepted, even when a line walk or the response credits stall it at the
+moment the stage closes. Counted from the ``axi_clk`` edge that writes
+``CTRL``, the new bit reaches:
 
 ==== =========================================================
 Edge Register
