@@ -36,7 +36,7 @@ FORCE:
 
 .PHONY: all lint sim model synth synth-slice synth-top eq eq-slice eq-top \
 	signoff-early signoff-early-slice signoff-early-top signoff signoff-slice signoff-top power-sources \
-	ci ci-checks signoff-routed signoff-routed-slice signoff-routed-top clean
+	ci ci-checks signoff-routed signoff-routed-slice signoff-routed-top progress-probe clean
 
 all: synth eq
 
@@ -184,6 +184,20 @@ ci:
 ci-checks:
 	$(SIGNOFF) signoff/hdr_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/hdr_slice.ci
 	$(SIGNOFF) signoff/hdrcache.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/hdrcache.ci
+
+# Slice progress under bank traffic, outside CI. A fill beat and a commit line wait without bound behind
+# READs of their bank, so this fails on the current RTL and stays as a listed miss.
+PROGRESS_CASES := fill commit
+progress-probe:
+	@mkdir -p $(BUILD)/progress
+	@ls rtl/macro/*.sv $(SLICE_RTL) tests/progress_tb.sv > $(BUILD)/progress/files.f
+	@failed=""; for case in $(PROGRESS_CASES); do \
+		echo "progress-probe: case $$case"; \
+		$(subst {top},progress_tb,$(subst {files},$(BUILD)/progress/files.f,$(SIM_FILES_COMMAND))) +case=$$case \
+			> $(BUILD)/progress/$$case.log 2>&1 || failed="$$failed $$case"; \
+		grep -E '^progress_tb|ERROR' $(BUILD)/progress/$$case.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "progress-probe: failed:$$failed"; exit 1; fi; echo "progress-probe: passed"
 
 clean:
 	rm -rf $(BUILD)/*

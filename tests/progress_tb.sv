@@ -1,0 +1,201 @@
+// Slice progress under bank traffic
+
+module progress_tb;
+  import hdr_pkg::*;
+
+  localparam int LIMIT = 400;
+
+  logic         clk = 1'b0;
+  logic         reset;
+  logic         req_valid;
+  logic         req_ready;
+  logic [2:0]   req_op;
+  logic [4:0]   req_thread;
+  logic [7:0]   req_offset;
+  logic [31:0]  req_mask;
+  logic         rsp_valid;
+  logic [255:0] rsp_data;
+  logic [1:0]   rsp_status;
+  logic [4:0]   rsp_thread;
+  logic [2:0]   rsp_op;
+  logic         fill_valid;
+  logic         fill_ready;
+  logic [255:0] fill_data;
+  logic [4:0]   fill_thread;
+  logic [2:0]   fill_line;
+  logic [1:0]   fill_kind;
+  logic         cmt_valid;
+  logic [255:0] cmt_data;
+  logic [23:0]  cmt_addr;
+  logic [31:0]  cmt_mask;
+  logic [4:0]   cmt_thread;
+  logic         evt_request;
+  logic         evt_line;
+  logic         evt_drop;
+  logic [3:0]   scan_out;
+
+  always #1 clk = ~clk;
+
+  hdr_slice dut (
+    .clk         (clk),
+    .reset       (reset),
+    .cfg_enable  (1'b1),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_op      (req_op),
+    .req_thread  (req_thread),
+    .req_offset  (req_offset),
+    .req_data    ({256{1'b1}}),
+    .req_mask    (req_mask),
+    .rsp_valid   (rsp_valid),
+    .rsp_ready   (1'b1),
+    .rsp_data    (rsp_data),
+    .rsp_status  (rsp_status),
+    .rsp_thread  (rsp_thread),
+    .rsp_op      (rsp_op),
+    .fill_valid  (fill_valid),
+    .fill_ready  (fill_ready),
+    .fill_data   (fill_data),
+    .fill_thread (fill_thread),
+    .fill_line   (fill_line),
+    .fill_kind   (fill_kind),
+    .cmt_valid   (cmt_valid),
+    .cmt_ready   (1'b1),
+    .cmt_data    (cmt_data),
+    .cmt_addr    (cmt_addr),
+    .cmt_mask    (cmt_mask),
+    .cmt_thread  (cmt_thread),
+    .ack_valid   (4'b0000),
+    .ack_thread  (20'd0),
+    .evt_request (evt_request),
+    .evt_line    (evt_line),
+    .evt_drop    (evt_drop),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (4'b0000),
+    .scan_out    (scan_out)
+  );
+
+  // Fill beats and requests wait in queues and are driven between edges
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic [4:0]   thread;
+    logic [2:0]   line;
+    logic [255:0] data;
+  } beat_t;
+
+  typedef struct packed {
+    logic [2:0]  op;
+    logic [4:0]  thread;
+    logic [7:0]  offset;
+    logic [31:0] mask;
+  } request_t;
+
+  beat_t    beats [$];
+  request_t requests [$];
+  bit       hammer;
+  int       beats_taken;
+  int       lines_seen;
+
+  always @(posedge clk) begin
+    if (!reset && fill_valid && fill_ready) begin
+      void'(beats.pop_front());
+      beats_taken++;
+    end
+    if (!reset && req_valid && req_ready) begin
+      void'(requests.pop_front());
+    end
+    if (!reset && cmt_valid) begin
+      lines_seen++;
+    end
+  end
+
+  // Keep aligned READs of bank 0 waiting while hammer is set
+  always @(negedge clk) begin
+    if (hammer && requests.size() < 2) begin
+      requests.push_back('{OP_READ, 5'd0, 8'd0, 32'd0});
+    end
+    fill_valid = beats.size() > 0;
+    if (beats.size() > 0) begin
+      {fill_kind, fill_thread, fill_line, fill_data} = beats[0];
+    end
+    req_valid = requests.size() > 0;
+    if (requests.size() > 0) begin
+      {req_op, req_thread, req_offset, req_mask} = requests[0];
+    end
+  end
+
+  // Fill a window with a one-line header and tail (tail start 0)
+  task automatic fill_window(int thread);
+    beats.push_back('{KIND_DESCRIPTOR, 5'(thread), 3'd0, 256'd0});
+    beats.push_back('{KIND_TAIL, 5'(thread), 3'd0, {32{8'(thread)}}});
+  endtask
+
+  // Wait for a condition's count to reach a target, at most LIMIT cycles
+  task automatic wait_count(ref int count, input int target, input string what);
+    int cycles;
+    cycles = 0;
+    while (count < target && cycles < LIMIT) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (count < target) begin
+      $error("progress_tb: %s: %0d of %0d after %0d cycles of READs to the same bank", what, count, target, LIMIT);
+    end
+    else begin
+      $display("progress_tb: %s: %0d after %0d cycles", what, count, cycles);
+    end
+  endtask
+
+  initial begin
+    string name;
+    if (!$value$plusargs("case=%s", name)) begin
+      name = "fill";
+    end
+    reset = 1'b1;
+    hammer = 0;
+    beats_taken = 0;
+    lines_seen = 0;
+    req_valid = 1'b0;
+    fill_valid = 1'b0;
+    repeat (5) @(posedge clk);
+    reset <= 1'b0;
+    repeat (5) @(posedge clk);
+
+    // Fill threads 0 and 5 on an idle slice
+    fill_window(0);
+    fill_window(5);
+    repeat (40) @(posedge clk);
+    $display("progress_tb: case %s, windows 0 and 5 filled", name);
+
+    // Write line 0 of thread 5, then end its window, then read bank 0 in every cycle
+    @(negedge clk);
+    requests.push_back('{OP_WRITE, 5'd5, 8'd0, 32'hffff_ffff});
+    if (name == "commit") begin
+      requests.push_back('{OP_COMMIT, 5'd5, 8'd0, 32'd0});
+    end
+    else begin
+      requests.push_back('{OP_RELEASE, 5'd5, 8'd0, 32'd0});
+    end
+    hammer = 1;
+    repeat (20) @(posedge clk);
+
+    // Expect the commit's line, or every beat of eight new fills, under the READs
+    if (name == "commit") begin
+      wait_count(lines_seen, 1, "commit lines sent");
+    end
+    else begin
+      beats_taken = 0;
+      for (int t = 5; t < 13; t++) begin
+        fill_window(t);
+      end
+      wait_count(beats_taken, 16, "fill beats taken");
+    end
+    hammer = 0;
+    repeat (50) @(posedge clk);
+    $display("progress_tb: %0d fill beats taken and %0d commit lines sent 50 cycles after the READs stop",
+             beats_taken, lines_seen);
+    $finish;
+  end
+
+endmodule
