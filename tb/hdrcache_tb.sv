@@ -18,11 +18,13 @@ module hdrcache_tb;
   localparam int AXI_CLEAR_EDGE = 4;
   localparam int AXI_ACCEPT_EDGE = 5;
   localparam int ENABLE_SETTLE = 24;
+  localparam int ENABLE_FOLLOW = 12;
   localparam int IDLE_LIMIT = 3000;
   localparam int RESPONSE_CREDITS = 8;
   localparam int DESCRIPTOR_GUARD = 32;
   localparam int ORDER_SETTLE = 12;
   localparam int FILL_SETTLE = 16;
+  localparam int COMMIT_STREAM = 30;
 
   // Traffic phases of a thread
   localparam int PHASE_EMPTY = 0;
@@ -400,6 +402,10 @@ module hdrcache_tb;
   bit               axi_background_on;
   prng              axi_random;
 
+  // Packet starts as filled, and the responses that directed tests expect at the pins
+  longint           packet_start [8][32];
+  pin_expectation   pin_expected [8][$];
+
   // Fail loudly and stop
   function automatic void fail(string message);
     $display("BENCH FAIL: edge %0d: %s", edge_number, message);
@@ -620,6 +626,7 @@ module hdrcache_tb;
     if (traced(s, int'(thread))) begin
       $display("TRACE %0d response thread %0d op %0d status %0d data %064h", edge_number, thread, op, status, data);
     end
+    check_pin_expectation(s, thread, op, status, data);
 
     // Compare every field
     if (thread !== expected.thread || op !== expected.op) begin
@@ -665,6 +672,27 @@ module hdrcache_tb;
       end
     end
     traffic_response(s, expected, data);
+  endfunction
+
+  // Status and head_end that a directed test gave for this response, whatever the model expects
+  function automatic void check_pin_expectation(int s, logic [4:0] thread, logic [2:0] op, logic [1:0] status,
+                                                logic [255:0] data);
+    pin_expectation wanted;
+    for (int k = 0; k < pin_expected[s].size(); k++) begin
+      if (pin_expected[s][k].thread == thread && pin_expected[s][k].op == op) begin
+        wanted = pin_expected[s][k];
+        pin_expected[s].delete(k);
+        if (status !== wanted.status) begin
+          fail($sformatf("slice %0d thread %0d: %s answered status %0d, expected %0d", s, thread, wanted.what, status,
+                         wanted.status));
+        end
+        if (op == OP_STATUS && wanted.head_end >= 0 && data[23:16] !== 8'(wanted.head_end)) begin
+          fail($sformatf("slice %0d thread %0d: %s reads head_end %0d, expected %0d", s, thread, wanted.what,
+                         data[23:16], wanted.head_end));
+        end
+        return;
+      end
+    end
   endfunction
 
   // Write-back ports
@@ -740,6 +768,10 @@ module hdrcache_tb;
         registers.note_drop(beat.slice);
         drops_seen++;
       end
+      else if (beat.kind == KIND_DESCRIPTOR) begin
+        packet_start[beat.slice][beat.thread] = 32 * (longint'(beat.data[39:16]) - longint'(beat.data[15:13]))
+                                                + longint'(beat.data[7:0]);
+      end
       if (beat.kind == KIND_DESCRIPTOR) begin
         descriptor_guard[beat.slice][beat.thread] = edge_number + DESCRIPTOR_GUARD;
       end
@@ -762,6 +794,10 @@ module hdrcache_tb;
         if (blocked_accepts[s] > RESPONSE_CREDITS) begin
           fail($sformatf("slice %0d accepted %0d requests while rsp_ready was held low", s, blocked_accepts[s]));
         end
+      end
+      if (!enable_expect[s] && edge_number >= enable_settle) begin
+        fail($sformatf("slice %0d is disabled in CTRL but thr%0d accepted a request (op %0d thread %0d)", s, s, item.op,
+                       item.thread));
       end
       if (core_flush) begin
         return;
@@ -788,6 +824,9 @@ module hdrcache_tb;
         buffer.expect_commit(expected.commit, problem);
         if (problem != "") begin
           fail($sformatf("bench: %s", problem));
+        end
+        if (packet_start[s][item.thread] >= 0) begin
+          buffer.headroom[expected.commit.number] = packet_start[s][item.thread] - 64;
         end
         registers.note_line_promised(s, expected.commit.lines.size());
       end
@@ -944,9 +983,9 @@ module hdrcache_tb;
     checks_done++;
   endfunction
 
-  // Disabled slices hold their request ready low
+  // Disabled slices hold their request ready low, through a core reset too
   function automatic void check_enables();
-    if (edge_number < enable_settle || core_flush || core_rising) begin
+    if (edge_number < enable_settle) begin
       return;
     end
     for (int s = 0; s < 8; s++) begin
@@ -987,14 +1026,15 @@ module hdrcache_tb;
     if (core_flush && edge_number == core_release_edge) begin
       core_reset_done();
     end
-    if (core_rising) begin
+    // After a reset shorter than the refusing edge, the readies fall only after the release
+    if (core_rising && edge_number >= core_assert_edge + CORE_REFUSE_EDGE) begin
       bit all_up;
       all_up = 1;
       for (int s = 0; s < 8; s++) begin
         if (thread_rise[s] < 0 && req_ready[s] === 1'b1) begin
           thread_rise[s] = edge_number;
         end
-        all_up &= (thread_rise[s] >= 0);
+        all_up &= (thread_rise[s] >= 0 || slice_disabled(s));
       end
       for (int j = 0; j < 4; j++) begin
         if (fill_rise[j] < 0 && pbr_ready[j] === 1'b1) begin
@@ -1005,7 +1045,7 @@ module hdrcache_tb;
       if (all_up) begin
         core_rising = 0;
         for (int s = 0; s < 8; s++) begin
-          if (thread_rise[s] != core_release_edge + CORE_ACCEPT_EDGE) begin
+          if (!slice_disabled(s) && thread_rise[s] != core_release_edge + CORE_ACCEPT_EDGE) begin
             fail($sformatf("thr%0d_req_ready rose %0d edges after the core reset was released, not %0d", s,
                            thread_rise[s] - core_release_edge, CORE_ACCEPT_EDGE));
           end
@@ -1021,6 +1061,10 @@ module hdrcache_tb;
         fail("a ready output did not rise when the core left reset");
       end
     end
+  endfunction
+
+  function automatic bit slice_disabled(int s);
+    return !enable_expect[s] && edge_number >= enable_settle;
   endfunction
 
   // Start again from empty windows at the first edge that samples rst_n high
@@ -1240,6 +1284,29 @@ module hdrcache_tb;
   function automatic logic [31:0] length_mask(int length);
     return (length >= 32) ? 32'hffff_ffff : (32'd1 << length) - 1;
   endfunction
+
+  // A request whose status, and head_end for a STATUS, the test states itself
+  function automatic void send_expect(int s, logic [2:0] op, int thread, int offset, int length, logic [1:0] status,
+                                      int head_end, string what);
+    pin_expectation wanted;
+    if (op == OP_STATUS) begin
+      send(s, OP_STATUS, thread);
+    end
+    else begin
+      send_line(s, op, thread, offset, length_mask(length));
+    end
+    wanted = new(op, thread, status, head_end, what);
+    pin_expected[s].push_back(wanted);
+  endfunction
+
+  task automatic check_expected_seen();
+    wait_idle();
+    for (int s = 0; s < 8; s++) begin
+      if (pin_expected[s].size() != 0) begin
+        fail($sformatf("bench: slice %0d: no response to %s", s, pin_expected[s][0].what));
+      end
+    end
+  endtask
 
   // Each thread fills through one port, so its beats stay in order across fills
   function automatic int fill_port(int s, int thread);
@@ -1855,7 +1922,7 @@ module hdrcache_tb;
     real rate;
     real commit_low;
     int  offsets [4];
-    edge_limit = 9000;
+    edge_limit = 24000;
     set_backpressure(100, 100, 100, 0);
 
     // Fill 16 six-line windows in every slice
@@ -1928,34 +1995,29 @@ module hdrcache_tb;
     measure_pattern("insert walks", slowest);
     $display("FIGURE slice_lines_per_cycle %0.3f", slowest);
 
-    // Commit twelve windows back to back in one slice at a time, all write-back ports free
-    commit_low = 100.0;
-    writeback_measuring = 1;
+    // Commit the pattern windows
     for (int s = 0; s < 8; s++) begin
-      writeback_edges.delete();
-      writeback_slices.delete();
-      for (int t = 0; t < 12; t++) begin
+      for (int t = 0; t < 16; t++) begin
         send(s, OP_COMMIT, t);
-        phase[s][t] = PHASE_CLOSING;
-      end
-      wait_idle();
-      rate = window_rate(writeback_edges, single_lines, writeback_edges[writeback_edges.size() - 1], 12,
-                         $sformatf("slice %0d commits", s));
-      if (rate < commit_low) begin
-        commit_low = rate;
-      end
-    end
-    note($sformatf("commit streams: slowest slice %0.3f lines per cycle", commit_low));
-    $display("FIGURE commit_lines_per_cycle %0.3f", commit_low);
-
-    // Refill every window with the same line alignment and an unchanged 63-byte header
-    for (int s = 0; s < 8; s++) begin
-      for (int t = 12; t < 16; t++) begin
-        send(s, OP_RELEASE, t);
         phase[s][t] = PHASE_CLOSING;
       end
     end
     wait_idle();
+
+    // Commit streams of 1 to 8 lines, one slice at a time, all write-back ports free. Short commits are
+    // reported as they are and do not stop the run.
+    commit_low = 100.0;
+    writeback_measuring = 1;
+    for (int length = 1; length <= 8; length++) begin
+      commit_stream(length, rate);
+      if (rate < commit_low) begin
+        commit_low = rate;
+      end
+    end
+    note($sformatf("commit streams: slowest slice over all lengths %0.3f lines per cycle", commit_low));
+    $display("FIGURE commit_lines_per_cycle %0.3f", commit_low);
+
+    // Refill every window with the same line alignment and an unchanged 63-byte header
     for (int t = 0; t < 32; t++) begin
       for (int s = 0; s < 8; s++) begin
         start_fill(s, t, 0, 63);
@@ -1979,6 +2041,77 @@ module hdrcache_tb;
     $display("FIGURE writeback_lines_per_cycle %0.3f", rate);
     finish_test();
   endtask
+
+  // Thirty commits of the given number of lines back to back in each slice in turn. A fill gives up to six
+  // lines (boundary line 5), and one or two 32-byte INSERTs move the first line written down by one or two more.
+  task automatic commit_stream(int length, output real slowest);
+    int          boundary;
+    int          head_start;
+    int          tail_start;
+    real         rate;
+    window_model window;
+    boundary = (length > 6) ? 5 : length - 1;
+    for (int t = 0; t < COMMIT_STREAM; t++) begin
+      for (int s = 0; s < 8; s++) begin
+        head_start = (5 * t + s) % 32;
+        tail_start = 32 * boundary + (11 * t + 3 * s + 7) % 32;
+        if (tail_start < head_start) begin
+          tail_start = head_start;
+        end
+        start_fill(s, t, head_start, tail_start);
+      end
+    end
+    settle_fills();
+
+    // Grow each header for seven and eight lines
+    for (int t = 0; t < COMMIT_STREAM; t++) begin
+      for (int s = 0; s < 8; s++) begin
+        window = shadow[s].windows[t];
+        for (int k = 6; k < length; k++) begin
+          send_line(s, OP_INSERT, t, window.head_start, length_mask(32));
+        end
+      end
+    end
+    wait_idle();
+
+    // Offer every COMMIT of one slice at once
+    slowest = 100.0;
+    for (int s = 0; s < 8; s++) begin
+      writeback_edges.delete();
+      writeback_slices.delete();
+      for (int t = 0; t < COMMIT_STREAM; t++) begin
+        send(s, OP_COMMIT, t);
+        phase[s][t] = PHASE_CLOSING;
+      end
+      wait_idle();
+      if (writeback_edges.size() != COMMIT_STREAM * length) begin
+        fail($sformatf("bench: slice %0d wrote %0d lines for %0d commits of %0d lines", s, writeback_edges.size(),
+                       COMMIT_STREAM, length));
+      end
+      rate = credit_rate(writeback_edges, length);
+      if (rate < slowest) begin
+        slowest = rate;
+      end
+    end
+    note($sformatf("%0d-line commits: slowest slice %0.3f lines per cycle", length, slowest));
+  endtask
+
+  // Lines per cycle from the first line of commit 8 to the first line of commit 24 of a stream. Short commits
+  // leave in bursts of one commit per response credit, and two whole bursts average them out exactly.
+  function automatic real credit_rate(longint edges [$], int length);
+    longint first;
+    longint stop;
+    int     count;
+    first = edges[RESPONSE_CREDITS * length];
+    stop = edges[3 * RESPONSE_CREDITS * length];
+    count = 0;
+    foreach (edges[k]) begin
+      if (edges[k] >= first && edges[k] < stop) begin
+        count++;
+      end
+    end
+    return real'(count) / real'(stop - first);
+  endfunction
 
   // Lines per cycle while every slice still has lines to write back
   function automatic real steady_writeback();
@@ -2275,6 +2408,8 @@ module hdrcache_tb;
     end
     wait_idle();
 
+    insert_headroom();
+
     // Random fills, edits and commits with the write-back ports often not ready
     note("random commits");
     set_backpressure(90, 60, 100, 5);
@@ -2285,6 +2420,136 @@ module hdrcache_tb;
     set_mix(15, 20, 18, 18, 5, 15, 2, 1);
     run_traffic(220);
     finish_test();
+  endtask
+
+  // INSERT past the 64 bytes of headroom that the packet buffer keeps in front of a packet
+  task automatic insert_headroom();
+    int unsigned  tail_line [8];
+    longint       headroom_start [8];
+    logic [255:0] front [8][8];
+    commit_record record [8];
+    bit           waiting;
+    int           offset;
+    int           head_start;
+    int           tail_start;
+    int           thread;
+    window_model  window;
+    set_backpressure(100, 100, 100, 0);
+
+    // Fill two-line windows from byte 26 with the tail from byte 55
+    note("inserts up to the 64-byte headroom");
+    for (int s = 0; s < 8; s++) begin
+      start_fill(s, 10, 26, 55);
+    end
+    settle_fills();
+
+    // Keep the packet-buffer lines in front of each packet
+    for (int s = 0; s < 8; s++) begin
+      tail_line[s] = int'(shadow[s].windows[10].tail_line);
+      headroom_start[s] = 32 * (longint'(tail_line[s]) - 1) + 26 - 64;
+      for (int k = 0; k < 8; k++) begin
+        front[s][k] = buffer.line_at(tail_line[s] - 8 + k);
+      end
+    end
+
+    // Insert 32 bytes at head_end six times. Only the first two fit in the 64 bytes.
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 6; k++) begin
+        offset = 55 + 32 * k;
+        send_expect(s, OP_INSERT, 10, offset, 32, (k < 2) ? ST_OK : ST_BAD_ARG, -1,
+                    $sformatf("INSERT %0d of 6 (32 bytes at offset %0d)", k + 1, offset));
+        send_expect(s, OP_STATUS, 10, 0, 0, ST_OK, (k < 2) ? offset + 32 : 119,
+                    $sformatf("STATUS after INSERT %0d of 6", k + 1));
+      end
+      send_expect(s, OP_INSERT, 10, 26, 1, ST_BAD_ARG, -1, "INSERT of 1 byte after 64 bytes of growth");
+    end
+    check_expected_seen();
+
+    // Commit, then check the lines written and the bytes in front of the headroom
+    for (int s = 0; s < 8; s++) begin
+      send(s, OP_COMMIT, 10);
+      phase[s][10] = PHASE_CLOSING;
+      record[s] = null;
+    end
+    waiting = 1;
+    while (waiting) begin
+      @(sampled);
+      waiting = 0;
+      for (int s = 0; s < 8; s++) begin
+        if (record[s] == null) begin
+          record[s] = commit_of(s, 10);
+        end
+        if (record[s] == null) begin
+          waiting = 1;
+        end
+      end
+    end
+    wait_idle();
+    for (int s = 0; s < 8; s++) begin
+      if (record[s].lines.size() != 4 || record[s].lines_seen != 4 || record[s].lines[0].addr != 24'(tail_line[s] - 3)
+          || record[s].lines[0].mask != 32'hfc00_0000) begin
+        fail($sformatf({"slice %0d: the commit wrote %0d lines from line %06h with mask %08h, ",
+                        "expected 4 from line %06h (tail_line - 3) with mask fc000000"}, s, record[s].lines_seen,
+                       record[s].lines[0].addr, record[s].lines[0].mask, tail_line[s] - 3));
+      end
+      for (int k = 0; k < 8; k++) begin
+        logic [255:0] now;
+        longint       line;
+        line = longint'(tail_line[s]) - 8 + k;
+        now = buffer.line_at(int'(line));
+        for (int b = 0; b < 32; b++) begin
+          if (32 * line + b < headroom_start[s] && now[8*b +: 8] !== front[s][k][8*b +: 8]) begin
+            fail($sformatf("slice %0d: byte %0d of line %06h, in front of the 64 bytes of headroom, was written",
+                           s, b, line));
+          end
+        end
+      end
+    end
+    note("commits after refused inserts stay inside the headroom");
+
+    // Grow by exactly 64 bytes, and try one byte more, at boundary lines 0 to 5
+    note("growth of 64 bytes at boundary lines 0 to 5");
+    for (int b = 0; b < 6; b++) begin
+      for (int s = 0; s < 8; s++) begin
+        head_start = (7 * b + 3 * s + 1) % 32;
+        tail_start = 32 * b + (13 * b + 5 * s + 9) % 32;
+        if (tail_start < head_start) begin
+          tail_start = head_start;
+        end
+        start_fill(s, 11 + b, head_start, tail_start);
+      end
+    end
+    settle_fills();
+    for (int b = 0; b < 6; b++) begin
+      for (int s = 0; s < 8; s++) begin
+        thread = 11 + b;
+        window = shadow[s].windows[thread];
+        head_start = window.head_start;
+        tail_start = window.head_end;
+        send_expect(s, OP_INSERT, thread, tail_start, 31, ST_OK, -1,
+                    $sformatf("boundary line %0d: INSERT of 31 bytes at head_end", b));
+        send_expect(s, OP_INSERT, thread, head_start, 32, ST_OK, -1,
+                    $sformatf("boundary line %0d: INSERT of 32 bytes at head_start", b));
+        send_expect(s, OP_INSERT, thread, tail_start + 63, 2, ST_BAD_ARG, -1,
+                    $sformatf("boundary line %0d: INSERT of 2 bytes after 63 bytes of growth", b));
+        send_expect(s, OP_INSERT, thread, head_start + 1, 1, ST_OK, -1,
+                    $sformatf("boundary line %0d: INSERT of 1 byte up to tail start + 64", b));
+        send_expect(s, OP_STATUS, thread, 0, 0, ST_OK, tail_start + 64,
+                    $sformatf("boundary line %0d: STATUS after 64 bytes of growth", b));
+        send_expect(s, OP_INSERT, thread, head_start, 1, ST_BAD_ARG, -1,
+                    $sformatf("boundary line %0d: INSERT of 1 byte past tail start + 64", b));
+        send_expect(s, OP_DELETE, thread, head_start, 1, ST_OK, -1,
+                    $sformatf("boundary line %0d: DELETE of 1 byte", b));
+        send_expect(s, OP_INSERT, thread, tail_start + 63, 1, ST_OK, -1,
+                    $sformatf("boundary line %0d: INSERT of 1 byte back to tail start + 64", b));
+        send_expect(s, OP_STATUS, thread, 0, 0, ST_OK, tail_start + 64,
+                    $sformatf("boundary line %0d: STATUS after the last INSERT", b));
+        send(s, OP_COMMIT, thread);
+        phase[s][thread] = PHASE_CLOSING;
+      end
+    end
+    check_expected_seen();
+    note("growth of 64 bytes: done");
   endtask
 
   // Write-back ports held not ready, at random, and while the slice is disabled
@@ -2713,6 +2978,7 @@ module hdrcache_tb;
   endtask
 
   task automatic test_reset_core();
+    int reset_lengths [3] = '{2, 7, 12};
     edge_limit = 16000;
     set_backpressure(85, 80, 80, 10);
     thread_base = 0;
@@ -2738,7 +3004,91 @@ module hdrcache_tb;
     run_traffic(120);
     axi_background_on = 0;
     reset_leftovers();
+
+    // Disable slices through short and long core resets, then enable every slice again
+    note("CTRL across core resets");
+    foreach (reset_lengths[k]) begin
+      core_reset_disabled(8'h00, reset_lengths[k]);
+    end
+    foreach (reset_lengths[k]) begin
+      core_reset_disabled(8'h5a, reset_lengths[k]);
+    end
+    axi_write(12'h004, 32'h0000_00ff);
+    cycles(ENABLE_SETTLE);
+    wait_idle();
     finish_test();
+  endtask
+
+  // Core reset alone with some slices disabled in CTRL. A STATUS is offered on every disabled port from before
+  // the reset on, and on every enabled port once the reset has taken hold.
+  task automatic core_reset_disabled(logic [7:0] enables, int length);
+    request_item probe [8];
+    axi_write(12'h004, {24'h0, enables});
+    cycles(ENABLE_FOLLOW);
+    for (int s = 0; s < 8; s++) begin
+      if (req_ready[s] !== enables[s]) begin
+        fail($sformatf("thr%0d_req_ready is %b %0d cycles after CTRL was written with %02h", s, req_ready[s],
+                       ENABLE_FOLLOW, enables));
+      end
+    end
+
+    // Offer on the disabled ports now and hold back the enabled ones
+    for (int s = 0; s < 8; s++) begin
+      if (!enables[s] && offered[s] == null && request_queue[s].size() == 0) begin
+        send(s, OP_STATUS, 30);
+      end
+    end
+    cycles(2);
+    hold_requests = 1;
+    for (int s = 0; s < 8; s++) begin
+      if (enables[s]) begin
+        send(s, OP_STATUS, 30);
+      end
+    end
+
+    // Pull rst_n low for the given number of cycles, with axi_rst_n high
+    @(sampled);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_flush = 1;
+    core_assert_edge = edge_number + 1;
+    core_release_edge = 64'h7fff_ffff_ffff_ffff;
+    core_settled_edge = 64'h7fff_ffff_ffff_ffff;
+    note($sformatf("CTRL %02h: core reset asserted for %0d cycles", enables, length));
+    cycles(length);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    core_release_edge = edge_number + 1;
+    while (core_flush) begin
+      @(sampled);
+    end
+
+    // A request taken before the refusing edge would be lost in the reset. After a short pulse that edge comes
+    // after the release, so the enabled ports wait for it.
+    while (edge_number < core_assert_edge + CORE_REFUSE_EDGE - 1) begin
+      @(sampled);
+    end
+    for (int s = 0; s < 8; s++) begin
+      probe[s] = enables[s] ? request_queue[s][0] : offered[s];
+    end
+    hold_requests = 0;
+    while (edge_number < core_release_edge + CORE_ACCEPT_EDGE + 40) begin
+      @(sampled);
+    end
+
+    // Check that disabled ports took nothing and enabled ones took their STATUS as soon as ready rose
+    for (int s = 0; s < 8; s++) begin
+      if (!enables[s] && (offered[s] != probe[s] || last_accept[s] >= core_assert_edge)) begin
+        fail($sformatf("slice %0d, disabled in CTRL, accepted a request across a core reset", s));
+      end
+      if (enables[s] && probe[s].accept_edge != core_release_edge + CORE_ACCEPT_EDGE) begin
+        fail($sformatf("slice %0d took the STATUS offered after the core reset %0d edges after the release, not %0d", s,
+                       probe[s].accept_edge - core_release_edge, CORE_ACCEPT_EDGE));
+      end
+    end
+    axi_expect(12'h004, {24'h0, enables});
+    note($sformatf("CTRL %02h: no request taken by a disabled slice in %0d cycles after the reset", enables,
+                   edge_number - core_release_edge));
   endtask
 
   // AXI reset in mid-traffic, with a read offered as it is asserted
@@ -3459,6 +3809,7 @@ module hdrcache_tb;
         beats_waiting[s][t] = 0;
         fill_seen[s][t] = 0;
         descriptor_guard[s][t] = 0;
+        packet_start[s][t] = -1;
       end
       req_valid[s] = 1'b0;
       req_op[s] = '0;

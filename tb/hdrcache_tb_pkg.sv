@@ -81,6 +81,24 @@ package hdrcache_tb_pkg;
     endfunction
   endclass
 
+  // A response that a directed test expects at the pins, judged apart from the reference model
+  class pin_expectation;
+    logic [2:0] op;
+    logic [4:0] thread;
+    logic [1:0] status;
+    int         head_end;
+    string      what;
+
+    function new(logic [2:0] op_code, int thread_number, logic [1:0] expected_status, int expected_head_end,
+                 string label);
+      op = op_code;
+      thread = 5'(thread_number);
+      status = expected_status;
+      head_end = expected_head_end;
+      what = label;
+    endfunction
+  endclass
+
   // One fill beat as driven at a packet-buffer read port
   class beat_item;
     int           slice;
@@ -142,6 +160,7 @@ package hdrcache_tb_pkg;
   class packet_buffer;
     logic [255:0] memory [int unsigned];
     commit_record owner [int unsigned];
+    longint       headroom [int];
     int           regions;
     prng          random;
 
@@ -221,6 +240,22 @@ package hdrcache_tb_pkg;
         return null;
       end
       record = owner[address];
+
+      // Refuse any byte in front of the 64 bytes of headroom of the packet as it was filled
+      if (headroom.exists(record.number) && mask != '0) begin
+        longint lowest;
+        lowest = 32 * longint'(address);
+        while (!mask[lowest % 32]) begin
+          lowest++;
+        end
+        if (lowest < headroom[record.number]) begin
+          problem = $sformatf({"line %06h (mask %08h) of the commit of slice %0d thread %0d writes byte %0d, ",
+                               "%0d bytes in front of the packet's first byte, which has 64 bytes of headroom"},
+                              addr, mask, record.slice, record.thread, lowest % 32,
+                              headroom[record.number] + 64 - lowest);
+          return null;
+        end
+      end
       expected = record.find(addr);
       if (expected.seen) begin
         problem = $sformatf("line %06h of a commit of slice %0d thread %0d written twice", addr, record.slice, record.thread);
@@ -257,6 +292,7 @@ package hdrcache_tb_pkg;
     endfunction
 
     function void release_commit(commit_record record);
+      headroom.delete(record.number);
       foreach (record.lines[k]) begin
         int unsigned address;
         address = int'(record.lines[k].addr);
