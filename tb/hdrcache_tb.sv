@@ -1539,6 +1539,9 @@ module hdrcache_tb;
     case (op)
       OP_INSERT: begin
         room = 256 - window.window_end();
+        if (window.fill_tail + 64 - window.head_end < room) begin
+          room = window.fill_tail + 64 - window.head_end;
+        end
         if (random.chance(85) && room > 0 && window.state == WIN_READY) begin
           length = random.between(1, (room < 32) ? room : 32);
           offset = random.between(window.head_start, window.head_end);
