@@ -616,16 +616,18 @@ prints these figures, which the top's sign-off holds as goals.
      - at least 4.0
 
 Short commits are limited by the response credits (see Slice, Responses and
-credits). The workload run measured these rates on one slice with every
-write-back port ready, so the requirement of one line per cycle is missed for
-commits shorter than about six lines.
+credits). The workload run measures each length on every slice in turn, with
+30 commits offered at once and every write-back port ready, over two whole
+rounds of the 8 credits. The requirement of one line per cycle is missed for
+commits of one to three lines.
 
 ============ ===============
 Commit lines Lines per cycle
 ============ ===============
-1            0.36
-2            0.625
-6            0.99
+1            0.400
+2            0.615
+3            0.857
+4 to 8       1.000
 ============ ===============
 
 .. include:: plan/models.rst

@@ -329,7 +329,7 @@ A COMMIT holds its credit until its response leaves, so at most eight
 commits are under way at once. A lone one-line COMMIT is answered 25 edges
 after the pins accept it, so a slice completes at most eight commits per round
 trip. With every write-back port ready, the stream reads one window line per
-cycle for commits of about six lines or more. Shorter commits are limited by
+cycle for commits of four lines or more. Shorter commits are limited by
 the 8 response credits and give fewer lines per cycle (see Verification for
 the measured rates).
 
