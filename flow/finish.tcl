@@ -5,7 +5,12 @@ set flow_dir [file normalize [file dirname [info script]]]
 source $flow_dir/common.tcl
 source $flow_dir/tree.tcl
 
-open_stage 5_2_route {slow fast}
+# The slice ends with its ECO stage, the top with its route
+set last_stage 5_2_route
+if {[info exists ::env(FINAL_FROM)]} {
+  set last_stage $::env(FINAL_FROM)
+}
+open_stage $last_stage {slow fast}
 read_constraints_after_tree
 
 # Write the routed layout before extraction, which drops the router's patches

@@ -73,6 +73,7 @@ STAGE_INPUTS_hdr_slice_2_3_pdn := flow/hdr_slice/pdn.tcl
 STAGE_INPUTS_hdr_slice_3_place := flow/hdr_slice/place.tcl
 STAGE_INPUTS_hdr_slice_4_cts := flow/hdr_slice/clock.tcl
 STAGE_INPUTS_hdr_slice_views := flow/hdr_slice/views.tcl
+STAGE_INPUTS_hdr_slice_5_3_eco := flow/hdr_slice/eco.tcl
 STAGE_INPUTS_hdrcache_2_1_floorplan := flow/hdrcache/floorplan.tcl $(TOP_FLOW)
 STAGE_INPUTS_hdrcache_2_3_pdn := flow/hdrcache/pdn.tcl
 STAGE_INPUTS_hdrcache_3_place := flow/hdrcache/place.tcl flow/hdrcache/regions.tcl
@@ -85,6 +86,10 @@ $(SLICE_DIR)/stamps/%.sha: FORCE
 $(TOP_DIR)/stamps/%.sha: FORCE
 	$(call stamp,$@,$(or $(STAGE_INPUTS_hdrcache_$*),$(STAGE_INPUTS_$*)),$(ROUTER_VERSION))
 
+# The slice's final stage starts from its ECO, the top's from its route
+FINAL_FROM_hdr_slice := 5_3_eco
+FINAL_FROM_hdrcache := 5_2_route
+
 # Stages shared by both levels, each from the database of the one before
 define level_stages
 $(1)/2_2_scan.odb: $(1)/2_1_floorplan.odb $(1)/stamps/2_2_scan.sha
@@ -96,8 +101,8 @@ $(1)/5_1_groute.odb: $(1)/4_cts.odb $(1)/stamps/5_1_groute.sha
 $(1)/5_2_route.odb: $(1)/5_1_groute.odb $(1)/stamps/5_2_route.sha
 	$$(call flow_stage,$(1)/logs/5_2_route.log,flow/droute.tcl,$(2))
 
-$(1)/final.odb $(1)/final.def $(1)/final.v &: $(1)/5_2_route.odb $(1)/stamps/6_final.sha
-	$$(call flow_stage,$(1)/logs/6_final.log,flow/finish.tcl,$(2))
+$(1)/final.odb $(1)/final.def $(1)/final.v &: $(1)/$(FINAL_FROM_$(2)).odb $(1)/stamps/6_final.sha
+	$$(call flow_stage,$(1)/logs/6_final.log,flow/finish.tcl,$(2),FINAL_FROM=$(FINAL_FROM_$(2)))
 
 $(1)/final.gds: $(1)/final.def $(1)/stamps/7_gds.sha
 	@echo "layout: $(2) gds"
@@ -120,6 +125,9 @@ $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/3_place.def $(SLICE_DIR)/3_place.v &: $(SL
 
 $(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb $(SLICE_DIR)/stamps/4_cts.sha
 	$(call flow_stage,$(SLICE_DIR)/logs/4_cts.log,flow/hdr_slice/clock.tcl,hdr_slice)
+
+$(SLICE_DIR)/5_3_eco.odb: $(SLICE_DIR)/5_2_route.odb $(SLICE_DIR)/stamps/5_3_eco.sha
+	$(call flow_stage,$(SLICE_DIR)/logs/5_3_eco.log,flow/hdr_slice/eco.tcl,hdr_slice)
 
 # Views of the routed slice, each corner in a session of its own, so that the
 # fast view keeps the fast clock-to-output

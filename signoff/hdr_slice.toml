@@ -1,5 +1,8 @@
 include = ["signoff/hdr_slice.limits.toml", "signoff/hdr_slice.power.toml"]
 design = "designs/hdr_slice.json"
+# The gate-level builds of the bench take the whole top with the slice's netlist, and each ran over
+# its 60-minute time-out in run 16 beside the top's detailed route: every tool gets twice its time-out
+patience = 2
 
 [files]
 synth = "build/hdr_slice/synth/synth.v"
