@@ -18,6 +18,11 @@ lef = "build/hdr_slice/views/hdr_slice.lef"
 gds = "build/hdr_slice/final.gds"
 lib = { slow = "build/hdr_slice/views/hdr_slice_slow.lib", typical = "build/hdr_slice/views/hdr_slice_typical.lib", fast = "build/hdr_slice/views/hdr_slice_fast.lib" }
 
+# Each slice copy counts with the power of the slice's own sign-off run in this bench's workload
+# (run 14, 48.84 mW with its SRAMs), since the slice's Liberty view carries no power of its own
+[power]
+macro_mw.hdr_slice = 48.84
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hdrcache.func.sdc"]
