@@ -71,4 +71,13 @@ Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps) 
 15   hdrcache sign-off, in groups 920e5d1    -324.9        -51,060    -25.1 (FF)   n/a       not run    188,493    15-port-relays
 15   hdrcache placement, lane     trial      -309.3        -98,456    n/a          n/a       n/a        n/a        15-port-relays
      fences
+16   hdr_slice synthesis          7b8796a    n/a           n/a        n/a          n/a       n/a        45,806     16-insert-bound-ctrl-reset
+16   hdr_slice detailed route     0d04f2f    +0.6          0          +12.0 (FF)   0         0          65,734     16-insert-bound-ctrl-reset
+16   hdr_slice sign-off           0d04f2f    +12.1         0          +10.3 (FF)   n/a       0          65,734     16-insert-bound-ctrl-reset
+16   hdrcache synthesis           7b8796a    -69.5 (est.)  n/a        n/a          n/a       n/a        102,112    16-insert-bound-ctrl-reset
+16   hdrcache placement           7b8796a    +9.4          0          n/a          n/a       n/a        139,850    16-insert-bound-ctrl-reset
+16   hdrcache clock tree          08c71f6    -32.0         -135       -168.1 (SS)  n/a       n/a        153,945    16-insert-bound-ctrl-reset
+16   hdrcache global route        08c71f6    -203.8 (est.) -60,663    -178.0 (SS)  794 edges n/a        180,144    16-insert-bound-ctrl-reset
+16   hdrcache detailed route      4f3aa84    -259.9        -75,319    -7.7 (FF)    n/a       43         231,524    16-insert-bound-ctrl-reset
+16   hdrcache sign-off, in groups 0d04f2f    -288.2        n/a        -17.8 (FF)   n/a       not run    231,524    16-insert-bound-ctrl-reset
 ==== ============================ ========== ============= ========== ============ ========= ========== ========== =================
