@@ -177,9 +177,9 @@ passed           lock, placement, size, grid, structure, design,
                  crossings, LVS, macros, equiv, electrical (13 of 13),
                  parasitics, rtl, slack (36 of 36: setup +12.1 ps at SS,
                  hold +10.3 ps at FF), corners, clocks, sdc, routing,
-                 bench, coverage, DRC, mutants (survivors 9 and 95)
-not ended       gatesim (the routed netlist's build), power and IR drop,
-                 at the stop
+                 bench, coverage, DRC, mutants (survivors 9 and 95),
+                 gatesim (22 of 22)
+not ended        power and IR drop, at the stop
 ================ ======================================================
 
 The top's checks ran in three group runs beside the slice's, since a whole

@@ -18,7 +18,7 @@ at its west end.
 declared.** Run 16 mended two design faults (commit `7b8796a`): INSERT is
 now bounded by the header's 64 bytes of headroom since its fill, and a slice
 disabled in CTRL stays disabled across a core reset. Both levels were built
-again from synthesis (layout commit `0d04f2f`). The slice's second whole sign-off run, on the layout with its new SRAM clock relays, passed every check that had ended at the stop (slack +12.1 ps setup and +10.3 ps hold, electrical, DRC, LVS, coverage and mutants among them), while gatesim, power and IR drop were still building the gate-level bench, so it has no verdict. The top
+again from synthesis (layout commit `0d04f2f`). The slice's second whole sign-off run, on the layout with its new SRAM clock relays, passed every check that had ended at the stop (slack +12.1 ps setup and +10.3 ps hold, electrical, DRC, LVS, gatesim 22 of 22, coverage and mutants among them), while power and IR drop were still building the gate-level bench, so it has no verdict. The top
 routed with 43 router violations, and the flow's extracted timing gave setup
 -259.9 ps (TNS -75,319 ps) and hold +23.2 ps (SS) and -7.7 ps (FF); its
 repair on routed wires aimed at 35 ps of hold and left hold buffers at
@@ -60,7 +60,7 @@ The clean-clone CI run of commit `0d04f2f` passed in 88 minutes, on a machine sh
 | Write-back lines per cycle | >= 4.0 | 4.0 | bench |
 | Fill and commit progress under traffic | a bound | none: behind READs of the same bank in every cycle a fill line and a commit stream wait without bound (`make progress-probe` fails): **missed** | probe |
 | Coverage, mutants | 90% lines and branches; sign-off's mutant rates | slice: both passed (sign-off, run 16); top: both passed in the CI of `0d04f2f`; survivors listed below | 16 |
-| Gate-level simulation | every bench run | slice: the synthesized netlist's runs passed (11 of 12 items in the first run of run 16, whose routed-netlist build timed out); the second run's routed-netlist build had not ended at the stop; top: not run on run 16 (run 15: 22 of 22) | 16 |
+| Gate-level simulation | every bench run | slice 22 of 22 (sign-off, run 16); top: not run on run 16 (run 15: 22 of 22) | 16 |
 | Equivalence with the RTL | proved | slice routed netlist: sign-off equiv 6 of 6 and rtl 6 of 6 passed; top's routed netlist: sign-off equiv 6 of 6 and rtl 6 of 6 passed | 16 |
 | Scan chains, shift simulation | every chain shifts | slice 4 chains, 12,504 flops; top 8 chains, 143,272 flops through the slices, both on the routed netlists | 16 |
 | Four-state control outputs after reset | none unknown | none in 370 cycles on the RTL and the routed netlists | 16 |
@@ -89,7 +89,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- The slice's sign-off at run 16. The second whole run had not ended at the stop: gatesim, power and IR drop were still building the gate-level bench (their time-outs are now 120 minutes), so the slice has no verdict at run 16.
+- The slice's sign-off at run 16. The second whole run had not ended at the stop: power and IR drop were still building the gate-level bench for the workload's activity (time-outs are now 120 minutes), so the slice has no verdict at run 16.
 - The top's sign-off. No whole run of the top has ended. Run 16's checks
   were run in groups on the routed top. Passed: lock, design, size, structure, equiv, rtl and placement. The slack, electrical, clocks and constraint checks (sdc, constrained, exceptions), and macros, grid, parasitics, corners, crossings and LVS, had not ended at the stop; their STA reports are read above. DRC was not run: at
   the top it cuts the GDS into about 600 windows at about 7 minutes a window
