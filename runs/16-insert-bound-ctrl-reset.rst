@@ -178,8 +178,10 @@ passed           lock, placement, size, grid, structure, design,
                  parasitics, rtl, slack (36 of 36: setup +12.1 ps at SS,
                  hold +10.3 ps at FF), corners, clocks, sdc, routing,
                  bench, coverage, DRC, mutants (survivors 9 and 95),
-                 gatesim (22 of 22)
-not ended        power and IR drop, at the stop
+                 gatesim (22 of 22), power (46.44 mW, SRAMs 35.19 mW),
+                 IR drop (0.39%, 2.7 mV)
+verdict          SIGNOFF PASS, 27 checks passed
+                 (``runs/excerpts/hdr_slice_signoff_run16.txt``)
 ================ ======================================================
 
 The top's checks ran in three group runs beside the slice's, since a whole

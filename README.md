@@ -14,11 +14,11 @@ at its west end.
 
 ![Routed top, run 16](doc/images/hdrcache_routed.png)
 
-**Status: neither level is signed off at run 16, and RTL freeze is not
-declared.** Run 16 mended two design faults (commit `7b8796a`): INSERT is
+**Status: the slice is signed off at run 16 (SIGNOFF PASS); the top is
+routed but not signed off, and RTL freeze is not declared.** Run 16 mended two design faults (commit `7b8796a`): INSERT is
 now bounded by the header's 64 bytes of headroom since its fill, and a slice
 disabled in CTRL stays disabled across a core reset. Both levels were built
-again from synthesis (layout commit `0d04f2f`). The slice's second whole sign-off run, on the layout with its new SRAM clock relays, passed every check that had ended at the stop (slack +12.1 ps setup and +10.3 ps hold, electrical, DRC, LVS, gatesim 22 of 22, coverage and mutants among them), while power and IR drop were still building the gate-level bench, so it has no verdict. The top
+again from synthesis (layout commit `0d04f2f`). The slice's second whole sign-off run, on the layout with its new SRAM clock relays (a scripted ECO stage after its detailed route), ended with SIGNOFF PASS, 27 checks passed (setup +12.1 ps, hold +10.3 ps, 46.44 mW, IR drop 0.39%; `runs/excerpts/hdr_slice_signoff_run16.txt`). The top
 routed with 43 router violations, and the flow's extracted timing gave setup
 -259.9 ps (TNS -75,319 ps) and hold +23.2 ps (SS) and -7.7 ps (FF); its
 repair on routed wires aimed at 35 ps of hold and left hold buffers at
@@ -44,14 +44,14 @@ The clean-clone CI run of commit `0d04f2f` passed in 88 minutes, on a machine sh
 | Top routing | no violation | 43 router violations after the repair rounds (3 corner spacing, 6 end-of-line keep-out, 3 end-of-line spacing, 4 metal spacing, 1 minimum area, 13 rect-only, 3 off-grid, 10 shorts), most at the slices' south pins near x = 544 to 651 um, by slice 7 (x = 1,333 um) and at the south edge near x = 871 um; run 15 had 16: **missed** | 16 |
 | SLVT share | <= 25% of cells | 15.79% slice, 7.93% top (routed) | 16 |
 | Hold buffers | < 7% of cell area, aim 5% | 5.30% slice (routed), over the aim; 11.95% top (routed), from the routed repair's 35 ps hold target: **missed** | 16 |
-| Slice clock insertion | <= 200 ps | 238.0 ps at the latest register (flow's report): **missed** | 16 |
+| Slice clock insertion | <= 200 ps | 238.0 ps at the latest register (flow's report; sign-off's mean latency 203.8 ps): **missed** | 16 |
 | Clock at a slice pin | <= 450 ps | not measured on run 16; run 15: 443.0 to 458.6 ps early and 496.4 to 514.1 ps late: **missed** | 15 |
 | Insertion delay, skew, flat | <= 650 ps, <= 120 ps | SS: 1,113.5 ps and 288.9 ps; FF: 815.4 ps and 187.9 ps, on the sign-off group runs' parasitics (the latest are the AXI4-Lite registers): **missed** | 16 |
 | Flat timing, both levels | setup and hold >= 0 | not run: the project's script compares with each level's whole sign-off report, and the top has none | 16 |
-| Port register skew, slice | 5% of the period | sign-off's clocks check passed, 10 of 10 items (run 16) | 16 |
+| Port register skew, slice | 5% of the period | 13.4 ps, sign-off (clocks check 10 of 10) | 16 |
 | Max transition, data | 120 ps (A0) | slice: no pin over at any corner after the SRAM clock relays, sign-off (13 of 13); top: 18 pins over at SS (worst 193.0 ps, `load_slew217201/A`, then clock-trunk buffers at 137 to 151 ps) and 16 at FF, from the STA reports of the top's sign-off run (not ended): **missed** | 16 |
-| Power, workload | none | slice 48.84 mW (run 14; run 16's power check had not ended); top: the check counts each slice copy with the slice's sign-off power (48.84 mW, run 14) since `5593d8c`, because the slice's Liberty view carries none (run 16's first power run gave each `u_slice` 0.0 W); that run had not ended at the stop | 16 |
-| Static IR drop, slice share | 1% | not measured on run 16 (its check had not ended); run 14: 0.39% (2.7 mV) | 16 |
+| Power, workload | none | slice 46.44 mW (sign-off, run 16, SRAMs at the 5 mW the limits state; run 14: 48.84 mW); top: the check counts each slice copy with the slice's sign-off power (48.84 mW, run 14) since `5593d8c`, because the slice's Liberty view carries none (run 16's first power run gave each `u_slice` 0.0 W); that run had not ended at the stop | 16 |
+| Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off | 16 |
 | Static IR drop, top share | 2% | not measured with the slices' current: the check that counts it had not ended at the stop; run 15, without the slices' current: VDD 1.23%, VSS 4.43%: **missed** | 16 |
 | B0 exposure | <= 1.5% of instances | slice 0.10% (68 of 65,738 instances, nets over 90 ps, no hold endpoint under 5 ps); top 0.57% (139 hold endpoints under 5 ps and 1,173 nets over 90 ps, of 231,532 instances), on the sign-off group runs' parasitics | 16 |
 | Read latency | <= 8 cycles | 7 cycles | bench |
@@ -83,13 +83,14 @@ Closed:
   levels, scan swap and stitching, clock trees, power grids.
 - Both levels routed to GDS (run 16), with the scan chains shifting and no
   control output unknown after reset on the routed netlists.
-- The slice's sign-off checks that ended on run 16's layout, all passed (see
-  Status); the slice's last whole run with a verdict is run 14's SIGNOFF
-  PASS, on the RTL before the mends.
+- The slice: placed, routed with no router violations, its SRAM clock wires
+  split by a scripted ECO stage, views for each corner in a session of its
+  own, GDS, and signed off: SIGNOFF PASS in run 16, 27 checks passed
+  (`runs/excerpts/hdr_slice_signoff_run16.txt`). Its own targets that the
+  command does not judge are listed below where open.
 
 Open, each with its figure in `signoff/pending`:
 
-- The slice's sign-off at run 16. The second whole run had not ended at the stop: power and IR drop were still building the gate-level bench for the workload's activity (time-outs are now 120 minutes), so the slice has no verdict at run 16.
 - The top's sign-off. No whole run of the top has ended. Run 16's checks
   were run in groups on the routed top. Passed: lock, design, size, structure, equiv, rtl and placement. The slack, electrical, clocks and constraint checks (sdc, constrained, exceptions), and macros, grid, parasitics, corners, crossings and LVS, had not ended at the stop; their STA reports are read above. DRC was not run: at
   the top it cuts the GDS into about 600 windows at about 7 minutes a window
