@@ -211,8 +211,11 @@ then clock-trunk buffers at 137 to 151 ps) and 16 at FF.
 The top's first power run gave each slice copy 0.0 W: the slice's Liberty
 view carries no power, and the sign-off command counts a hardened block only
 by that view and power.macro_mw. The configuration now adds 48.84 mW (the
-slice's sign-off power in the bench's workload, run 14) to each copy. The
-power and IR run with it had not ended at the stop.
+slice's sign-off power in the bench's workload, run 14) to each copy. With
+it the power check passed, 3 of 3, but its instance table still gives each
+slice 0.0 W and sums to 149.6 mW, so it is not shown that the added power
+reaches the total or the IR currents. The IR check had not ended at the
+stop.
 
 Own checks
 ----------

@@ -50,7 +50,7 @@ The clean-clone CI run of commit `0d04f2f` passed in 88 minutes, on a machine sh
 | Flat timing, both levels | setup and hold >= 0 | not run: the project's script compares with each level's whole sign-off report, and the top has none | 16 |
 | Port register skew, slice | 5% of the period | 13.4 ps, sign-off (clocks check 10 of 10) | 16 |
 | Max transition, data | 120 ps (A0) | slice: no pin over at any corner after the SRAM clock relays, sign-off (13 of 13); top: 18 pins over at SS (worst 193.0 ps, `load_slew217201/A`, then clock-trunk buffers at 137 to 151 ps) and 16 at FF, from the STA reports of the top's sign-off run (not ended): **missed** | 16 |
-| Power, workload | none | slice 46.44 mW (sign-off, run 16, SRAMs at the 5 mW the limits state; run 14: 48.84 mW); top: the check counts each slice copy with the slice's sign-off power (48.84 mW, run 14) since `5593d8c`, because the slice's Liberty view carries none (run 16's first power run gave each `u_slice` 0.0 W); that run had not ended at the stop | 16 |
+| Power, workload | none | slice 46.44 mW (sign-off, run 16, SRAMs at the 5 mW the limits state; run 14: 48.84 mW); top: the check counts each slice copy with the slice's sign-off power (48.84 mW, run 14) since `5593d8c`, because the slice's Liberty view carries none (run 16's first power run gave each `u_slice` 0.0 W); the power check of that run passed (3 of 3), with an instance table of 149.6 mW that still lists each `u_slice` at 0.0 W, so the added 8 x 48.84 mW is not seen in the table; its total and IR drop had not ended at the stop | 16 |
 | Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off | 16 |
 | Static IR drop, top share | 2% | not measured with the slices' current: the check that counts it had not ended at the stop; run 15, without the slices' current: VDD 1.23%, VSS 4.43%: **missed** | 16 |
 | B0 exposure | <= 1.5% of instances | slice 0.10% (68 of 65,738 instances, nets over 90 ps, no hold endpoint under 5 ps); top 0.57% (139 hold endpoints under 5 ps and 1,173 nets over 90 ps, of 231,532 instances), on the sign-off group runs' parasitics | 16 |
@@ -106,7 +106,7 @@ Open, each with its figure in `signoff/pending`:
   at FF about 30 ps worse than the flow's extraction, and that target took the
   top from about 180,000 to 231,524 cells. The cause of that gap is not
   found, so the next layout needs it before a lower target.
-- The top's power and IR drop with the slices' own power. Run 16's first power run counted each slice by its Liberty view, 0.0 W a copy, so the SRAMs' 160 mW and the slices' logic were left out, as they were in run 15's 142.8 mW and its IR figures. The configuration now adds the slice's sign-off power (48.84 mW, run 14) to each copy; the power and IR run with it had not ended at the stop, so the top's drop with the slices' current is not known.
+- The top's power and IR drop with the slices' own power. Run 16's first power run counted each slice by its Liberty view, 0.0 W a copy, so the SRAMs' 160 mW and the slices' logic were left out, as they were in run 15's 142.8 mW and its IR figures. The configuration now adds the slice's sign-off power (48.84 mW, run 14; run 16's slice gives 46.44 mW) to each copy. With it the power check passed, but its instance table still lists each slice at 0.0 W (149.6 mW in all), and the IR drop had not ended at the stop, so the top's drop with the slices' current is not known and it is not shown that the added power reaches it.
 - The commit rate: one to three lines a commit give 0.400, 0.615 and 0.857
   lines per cycle, because every COMMIT holds one of its port's 8 response
   credits until its response leaves. Meeting 1.0 needs more credits or a
