@@ -224,6 +224,7 @@ module hdr_hazard
   logic [4:0]   buffer_thread [4];
   logic [3:0]   buffer_word;
   logic [3:0]   urgent;
+  logic [3:0]   holding;
 
   // Bank grants
   logic [3:0]   grant_drain;
@@ -457,7 +458,7 @@ module hdr_hazard
 
   // Let the slot leave when its banks are free. The queue gives up a request at its first slot, and a walk
   // goes on from the walk registers.
-  assign bank_blocked = urgent | commit_want | fill_aged;
+  assign bank_blocked = urgent | commit_want | fill_aged | holding;
   assign slot_issue = slot_valid && (request_want & bank_blocked) == 4'd0;
   assign request_pop = slot_issue && !walking;
   assign data_load = request_pop;
@@ -660,6 +661,16 @@ module hdr_hazard
     end
   end
 
+  // A buffered line holds up the fill ring's oldest line or the prepared commit while it belongs to their
+  // thread, so its drain goes ahead of the request. Neither thread can take new edits, so each such drain
+  // is needed once.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      holding[b] = buffer_valid[b] && ((fill_write_valid && buffer_thread[b] == fill_write_thread) ||
+                                       (prep_valid && buffer_thread[b] == prep_thread));
+    end
+  end
+
   // Grant each bank to one source. Every source except the request is chosen from registers, and the
   // request's late decision only picks between that choice and its own read at the end.
   always_comb begin
@@ -691,7 +702,7 @@ module hdr_hazard
       else begin
         other_address[b] = {fill_write_thread, fill_write_line[2]};
       end
-      grant_request[b] = request_want[b] && !urgent[b] && !commit_want[b] && !fill_aged[b];
+      grant_request[b] = request_want[b] && !urgent[b] && !commit_want[b] && !fill_aged[b] && !holding[b];
       grant_drain[b] = other_drain[b] && !grant_request[b];
       grant_fill[b] = other_fill[b] && !grant_request[b];
     end
