@@ -164,7 +164,7 @@ signoff-routed-top: $(TOP_DIR)/final.def
 # Continuous integration. The bench, its mutants and the lock run beside the
 # build chain, and every step of the chain runs even after one fails.
 CHECK_GOAL ?= layout-check
-CI_STEPS := synth $(LAYOUT_GOAL) signoff-early signoff-routed eq $(CHECK_GOAL) checks-bad checks-layout
+CI_STEPS := progress-probe synth $(LAYOUT_GOAL) signoff-early signoff-routed eq $(CHECK_GOAL) checks-bad checks-layout
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -185,9 +185,9 @@ ci-checks:
 	$(SIGNOFF) signoff/hdr_slice.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/hdr_slice.ci
 	$(SIGNOFF) signoff/hdrcache.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/hdrcache.ci
 
-# Slice progress under bank traffic, outside CI. A fill beat and a commit line wait without bound behind
-# READs of their bank, so this fails on the current RTL and stays as a listed miss.
-PROGRESS_CASES := fill commit
+# Slice progress under bank traffic: a fill beat and a commit line under READs of their bank in every
+# cycle, and every line beat's wait from the slice pins to its bank write under random traffic
+PROGRESS_CASES := fill commit random
 progress-probe:
 	@mkdir -p $(BUILD)/progress
 	@ls rtl/macro/*.sv $(SLICE_RTL) tests/progress_tb.sv > $(BUILD)/progress/files.f

@@ -1,9 +1,17 @@
-// Slice progress under bank traffic
+// Slice progress under bank traffic. Cases: fill and commit, a fill and a commit stream whose thread
+// has a buffered edit, under READs of the same bank in every cycle; random, random requests, fills and
+// acknowledgements for 20,000 cycles, with every line beat timed from its transfer at the pins to the
+// write of its line against FILL_BOUND.
 
 module progress_tb;
   import hdr_pkg::*;
 
   localparam int LIMIT = 400;
+
+  // Longest wait of a line beat, from its transfer at the slice pins to the
+  // edge at which its line is written into its bank, under any traffic (see
+  // the plan, Slice, Fill path)
+  localparam int FILL_BOUND = 82;
 
   logic         clk = 1'b0;
   logic         reset;
@@ -33,6 +41,8 @@ module progress_tb;
   logic         evt_line;
   logic         evt_drop;
   logic [3:0]   scan_out;
+  logic [3:0]   ack_valid = 4'b0000;
+  logic [19:0]  ack_thread = 20'd0;
 
   always #1 clk = ~clk;
 
@@ -65,8 +75,8 @@ module progress_tb;
     .cmt_addr    (cmt_addr),
     .cmt_mask    (cmt_mask),
     .cmt_thread  (cmt_thread),
-    .ack_valid   (4'b0000),
-    .ack_thread  (20'd0),
+    .ack_valid   (ack_valid),
+    .ack_thread  (ack_thread),
     .evt_request (evt_request),
     .evt_line    (evt_line),
     .evt_drop    (evt_drop),
@@ -110,6 +120,58 @@ module progress_tb;
     end
   end
 
+  // Time every line beat from its transfer at the pins to the write of its line. A line
+  // beat passes its check one edge after its transfer and then waits in the fill ring.
+  int cycle;
+  int load_cycle [3];
+  int worst_wait;
+  int lines_written;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!reset && dut.u_hazard.fill_written) begin
+      int waited;
+      waited = cycle - load_cycle[dut.u_hazard.ring_read] + 1;
+      lines_written++;
+      if (waited > worst_wait) begin
+        worst_wait = waited;
+      end
+      if (waited > FILL_BOUND) begin
+        $error("progress_tb: a fill line was written %0d cycles after its transfer, over the bound of %0d",
+               waited, FILL_BOUND);
+      end
+    end
+    if (!reset && dut.u_hazard.fill_load) begin
+      load_cycle[dut.u_hazard.fill_load_slot] = cycle;
+    end
+  end
+
+  // Acknowledge every commit line on a random lane after a random delay
+  typedef struct packed {
+    int          due;
+    logic [4:0]  thread;
+  } ack_t;
+
+  ack_t acks [4][$];
+  bit   random_acks;
+
+  always @(posedge clk) begin
+    if (!reset && cmt_valid && random_acks) begin
+      acks[$urandom_range(3)].push_back('{cycle + $urandom_range(1, 12), cmt_thread});
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      ack_valid[lane] = 1'b0;
+      if (acks[lane].size() > 0 && acks[lane][0].due <= cycle) begin
+        ack_valid[lane] = 1'b1;
+        ack_thread[5*lane +: 5] = acks[lane][0].thread;
+        void'(acks[lane].pop_front());
+      end
+    end
+  end
+
   // Keep aligned READs of bank 0 waiting while hammer is set
   always @(negedge clk) begin
     if (hammer && requests.size() < 2) begin
@@ -129,6 +191,57 @@ module progress_tb;
   task automatic fill_window(int thread);
     beats.push_back('{KIND_DESCRIPTOR, 5'(thread), 3'd0, 256'd0});
     beats.push_back('{KIND_TAIL, 5'(thread), 3'd0, {32{8'(thread)}}});
+  endtask
+
+  // A whole fill of a random window: descriptor, header lines in a random order, tail line
+  task automatic fill_random(int thread);
+    int start, tail, boundary;
+    int order [$];
+    start = $urandom_range(31);
+    tail = $urandom_range(191, start);
+    boundary = tail / 32;
+    beats.push_back('{KIND_DESCRIPTOR, 5'(thread), 3'd0, {240'd0, 8'(tail), 8'(start)}});
+    for (int line = 0; line < boundary; line++) begin
+      order.push_back(line);
+    end
+    order.shuffle();
+    foreach (order[i]) begin
+      beats.push_back('{KIND_HEADER, 5'(thread), 3'(order[i]), {8{$urandom}}});
+    end
+    beats.push_back('{KIND_TAIL, 5'(thread), 3'(boundary), {8{$urandom}}});
+  endtask
+
+  // Random requests of every kind, READs of one bank among them, and random fills, for
+  // a number of cycles; every line beat must be written within FILL_BOUND cycles
+  task automatic random_traffic(int cycles, int read_share);
+    for (int c = 0; c < cycles; c++) begin
+      @(negedge clk);
+      if (requests.size() < 4) begin
+        logic [2:0] op;
+        int pick;
+        pick = $urandom_range(99);
+        if (pick < read_share) begin
+          requests.push_back('{OP_READ, 5'($urandom_range(31)), 8'd0, 32'd0});
+        end
+        else if (pick < 90) begin
+          op = 3'($urandom_range(6));
+          requests.push_back('{op, 5'($urandom_range(31)), 8'($urandom_range(255)),
+                               (op == OP_INSERT || op == OP_DELETE) ? 32'($urandom_range(32, 1)) : 32'($urandom)});
+        end
+        else begin
+          // Edit line 0 of a window, then empty it and fill it again, so that its fill waits on
+          // its own buffered edit
+          int thread;
+          thread = $urandom_range(31);
+          requests.push_back('{OP_WRITE, 5'(thread), 8'($urandom_range(31)), 32'($urandom)});
+          requests.push_back('{OP_RELEASE, 5'(thread), 8'd0, 32'd0});
+          fill_random(thread);
+        end
+      end
+      if (beats.size() < 8 && $urandom_range(7) == 0) begin
+        fill_random($urandom_range(31));
+      end
+    end
   endtask
 
   // Wait for a condition's count to reach a target, at most LIMIT cycles
@@ -161,6 +274,29 @@ module progress_tb;
     repeat (5) @(posedge clk);
     reset <= 1'b0;
     repeat (5) @(posedge clk);
+
+    if (name == "random") begin
+      int seed;
+      static int read_shares [5] = '{0, 50, 90, 96, 99};
+      if ($value$plusargs("seed=%d", seed)) begin
+        process::self().srandom(seed);
+      end
+      random_acks = 1;
+      worst_wait = 0;
+      lines_written = 0;
+      for (int round = 0; round < 20; round++) begin
+        random_traffic(1000, read_shares[round % 5]);
+      end
+      beats.delete();
+      requests.delete();
+      repeat (200) @(posedge clk);
+      $display("progress_tb: case random, %0d fill lines written, longest wait %0d cycles (bound %0d)",
+               lines_written, worst_wait, FILL_BOUND);
+      if (lines_written < 1000) begin
+        $error("progress_tb: only %0d fill lines written in 20,000 cycles", lines_written);
+      end
+      $finish;
+    end
 
     // Fill threads 0 and 5 on an idle slice
     fill_window(0);
