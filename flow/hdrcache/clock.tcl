@@ -170,15 +170,21 @@ repair_timing -setup -repair_tns 100 {*}$setup_repair_options
 # from the placement price the trunk on the lowest layers, and a repair of
 # all paths here took about 10,000 hold buffers.
 # The reset pins are repaired too: the functional mode drops their hold,
-# since they meet synchronizers, but the shift mode times it against the
-# tester's budget (-68.8 ps at SS into the first register, run 15).
+# since they meet synchronizers, and gives them no input delay, but the
+# shift mode times it against the tester's budget from 0 ps (-66.3 ps at SS
+# into the first register, run 16). They get the shift mode's earliest
+# arrival for this repair.
 set internal_starts [concat [all_registers] [get_cells u_slice*]]
 set reset_ports [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from $internal_starts
 unset_path_exceptions -hold -from $reset_ports
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports axi_rst_n]
+report_checks -path_delay min -from $reset_ports -format end > $block_dir/reports/4_cts.reset_hold_before.rpt
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 set_dont_use $hold_cells
+report_checks -path_delay min -from $reset_ports -format end > $block_dir/reports/4_cts.reset_hold_after.rpt
 unset_path_exceptions -hold -from $internal_starts
 set_false_path -hold -from $reset_ports
 detailed_placement

@@ -43,10 +43,13 @@ set clock_skew_goal 30
 # Hold is repaired to 10 ps, so that B0's 5 ps more uncertainty finds slack
 set hold_margin 10
 
-# On the routed wires hold is repaired to 35 ps. Sign-off timed run 15's top
-# about 30 ps worse at FF than the flow's own extraction (-25.1 ps against
-# +5.3 ps), on 2,027 endpoints by the crossbars' column 1.
-set routed_hold_margin 35
+# On the routed wires hold is repaired to 18 ps. Sign-off times the top's
+# hold at FF 20 to 30 ps worse than the flow's own extraction. A 10 ps target
+# (run 15) left -25.1 ps at sign-off with hold buffers at 3.54% of the cell
+# area; 35 ps (run 16) left -8.3 ps on lanes and ports but took the buffers
+# to 11.95%, over the 7% limit. Buffers grow by about 0.34 points a
+# picosecond of target, so 18 ps should keep them near 6.2%.
+set routed_hold_margin 18
 
 # Global routing keeps the platform's reserve of a quarter of each layer
 set routing_adjustment 0.25
