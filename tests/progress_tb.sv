@@ -11,7 +11,7 @@ module progress_tb;
   // Longest wait of a line beat, from its transfer at the slice pins to the
   // edge at which its line is written into its bank, under any traffic (see
   // the plan, Slice, Fill path)
-  localparam int FILL_BOUND = 82;
+  localparam int FILL_BOUND = 25;
 
   logic         clk = 1'b0;
   logic         reset;

@@ -662,8 +662,8 @@ module hdr_hazard
   end
 
   // A buffered line holds up the fill ring's oldest line or the prepared commit while it belongs to their
-  // thread, so its drain goes ahead of the request. Neither thread can take new edits, so each such drain
-  // is needed once.
+  // thread, so its drain goes ahead of the commit stream and the request. Neither thread can take new
+  // edits, so each such drain is needed once.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       holding[b] = buffer_valid[b] && ((fill_write_valid && buffer_thread[b] == fill_write_thread) ||
@@ -681,11 +681,14 @@ module hdr_hazard
       if (urgent[b]) begin
         other_drain[b] = 1'b1;
       end
-      else if (commit_want[b]) begin
-        other_commit[b] = 1'b1;
-      end
       else if (fill_aged[b]) begin
         other_fill[b] = 1'b1;
+      end
+      else if (holding[b]) begin
+        other_drain[b] = 1'b1;
+      end
+      else if (commit_want[b]) begin
+        other_commit[b] = 1'b1;
       end
       else if (buffer_valid[b]) begin
         other_drain[b] = 1'b1;
@@ -902,7 +905,8 @@ module hdr_hazard
   assign stream_take = prep_valid && !prep_busy && (!stream_valid || (stream_read && stream_line == stream_last));
   assign stream_emit = stream_line != 3'd0 || stream_emit_first;
   assign stream_ready = stream_valid && (!stream_emit || commit_reserved < 3'(COMMIT_SLOTS));
-  assign stream_read = stream_ready && !urgent[stream_line[1:0]];
+  assign stream_read = stream_ready && !urgent[stream_line[1:0]] && !fill_aged[stream_line[1:0]] &&
+                       !holding[stream_line[1:0]];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
