@@ -181,7 +181,9 @@ A descriptor for an EMPTY window sets the fields (``head_end`` = tail start,
 ``tail_count`` = 32 - tail start mod 32) and moves the window to FILLING. A
 line beat for a FILLING window writes all 32 bytes of its line. The tail line
 moves the window to READY once it is written. Every line of the window from
-``b + 1`` up is unspecified after a fill.
+``b + 1`` up is unspecified after a fill. Under any traffic, a beat takes effect
+(its descriptor applied, its line written, or the beat dropped) within 460
+cycles of its transfer at the read port, unless a core reset comes between.
 
 A beat that does not fit is dropped and counted in the slice's fill-drop
 counter, and the window is left as it is. Such beats are: a descriptor for a

@@ -179,8 +179,8 @@ Write buffers
 Each bank has a one-line posted write buffer. A merged line leaves S4 into
 the buffer of its bank at the next edge, so an edit that reads its bank at
 edge ``e`` loads the buffer at edge ``e + 3``. The buffer is written into the
-bank at the first edge at which the bank is not read and no fill line that
-has waited takes it.
+bank at the first edge at which no source ahead of it in the bank's order
+(below) takes the bank.
 
 A buffer drain is urgent when the buffer is full and the line in S4 belongs
 to the same bank, because that line enters the buffer at the next edge. An
@@ -194,14 +194,16 @@ At every edge each bank does at most one thing. The sources are taken in this
 order:
 
 #. urgent write-buffer drain,
-#. commit stream read,
 #. write of a fill line that has waited 4 cycles or more,
+#. drain of a buffer whose line belongs to the thread of the fill ring's
+   oldest line or of the prepared commit (a holding drain),
+#. commit stream read,
 #. read for the request in S1,
 #. write-buffer drain,
 #. write of a fill line.
 
 A request in S1 leaves S1 only when every bank that its slot reads is free of
-the first three sources. An unaligned READ needs both of its banks in the
+the first four sources. An unaligned READ needs both of its banks in the
 same cycle. If the request wants a bank but does not leave, for example
 because its other bank is busy, the bank is still given to the request and
 the lower sources wait.
@@ -220,13 +222,15 @@ Case 3 is how a walk and every bank conflict reach the port. A request in S1
 waits for one of these reasons only:
 
 * a bank that it reads has an urgent drain,
-* the commit stream reads that bank,
-* a fill line that has waited 4 cycles writes that bank.
+* a fill line that has waited 4 cycles writes that bank,
+* a holding drain takes that bank,
+* the commit stream wants that bank.
 
 An urgent drain delays a request only after its bank has been read at two
-consecutive edges within the last four. None of the three cases therefore arises
-while consecutive slots read different banks, unless a commit is streaming or
-a fill line has waited 4 cycles. Such sequences include edits
+consecutive edges within the last four. None of these cases therefore arises
+while consecutive slots read different banks, unless a commit is streaming, a
+fill line has waited 4 cycles or an edit of a released or committed window
+is still buffered. Such sequences include edits
 that rotate through two or three banks, unaligned READs on two banks, and
 walks. Back-to-back edits of one bank run at about one line every two
 cycles.
@@ -239,7 +243,10 @@ thread into an eight-entry commit queue. A preparation register takes the
 next thread from that queue and registers its fields. The stream takes the
 prepared commit, with the values below computed on the way, once no entry of
 the in-flight table belongs to the thread, and reads the window lines ``0``
-to ``jl`` in ascending order, one per cycle. It takes the next prepared commit
+to ``jl`` in ascending order, one per cycle. A line read waits while its bank
+has an urgent drain, a holding drain or a fill line that has waited 4 cycles,
+which costs a commit at most one cycle for each fill line written and one
+for each of its own buffered edits. It takes the next prepared commit
 at the edge at which it reads the last line of the current one, so commits
 follow each other without a gap.
 
@@ -300,8 +307,22 @@ the in-flight table belongs to its thread. Such entries are left from edits
 made before a RELEASE. A tail line sets the window READY at the edge at which
 it is written, if the window is still FILLING. A RELEASE in the same cycle
 wins, and the window becomes EMPTY. The ring counts the cycles that its oldest
-line has waited, and after 4 that line takes the third place among the bank's
+line has waited, and after 4 that line takes the second place among the bank's
 sources.
+
+Under any traffic the ring's oldest line is written at most 8 edges after it
+becomes the oldest. Edits of its thread can still be in S2 to S4, from
+before the RELEASE that emptied the window, but no new one enters, since the
+window is not READY. They reach the write buffers within 3 edges, and a
+buffered line of the thread is drained at the next edge, as a holding drain
+or as an urgent one, since only an urgent drain goes ahead of a holding
+drain. By then the line has waited 4 cycles and goes second. Its bank is then
+closed to new requests, and at most the 3 edits of that bank in S2 to S4 can
+take it first by urgent drains. A line beat taken at the slice pins at edge
+``e`` enters the ring at ``e + 1`` behind at most two lines, so it is written
+by edge ``e + 25``, and the slice takes a beat at least once in 9 cycles
+while one waits at its pins. ``make progress-probe`` times every line beat
+under random traffic against the 25 edges (longest seen: 12 to 14).
 
 On an idle slice, with no request, walk, commit stream or buffered edit
 pending, a line beat is written at most 16 cycles after it is taken at the

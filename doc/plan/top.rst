@@ -259,6 +259,30 @@ buffer is only refilled in the cycle after it is emptied. With every port
 sending to random slices, the bench measured 2.4 beats per cycle for the
 block.
 
+Under any traffic a beat takes effect within 460 cycles of its transfer at
+the read port, with no core reset between. The bound is derived, not
+measured; the bench times only the slice's share of it (Slice, Fill path).
+
+* In front of a beat on its port's path stand at most 7 others: two in the
+  read relay, two in the read stage and one in each lane buffer between the
+  port's group and the slice's.
+* A source head wins its slice's output register after at most 3 other
+  heads (round-robin over ports). Each grant waits for the register to be
+  freed, that is for one beat to leave the slice's fill relay and queue. The
+  slice takes a beat at least once in 9 cycles, and the registered readies
+  of the queue and the relay add 3 edges: at most 12 cycles a grant, 48 for
+  a head.
+* The 7 beats in front leave the lane one after another within 48 cycles
+  each once at the head, and the beat itself wins its register within 48
+  more: 384 cycles.
+* From the register the beat passes the fill relay and queue behind at most
+  4 beats (36 cycles and 3 edges of ready), and the slice writes it within
+  25 edges of its transfer at the slice pins: 64 cycles.
+* Without waiting, the path from the pins to the group's register takes
+  ``3 + k`` edges, at most 6.
+
+The sum, 454 cycles, is stated as 460.
+
 Commit crossbar
 ~~~~~~~~~~~~~~~
 
