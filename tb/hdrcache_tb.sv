@@ -36,6 +36,12 @@ module hdrcache_tb;
   // Measurement groups
   localparam int GROUP_LATENCY = 1;
   localparam int GROUP_PATTERN = 2;
+  localparam int GROUP_PROGRESS = 3;
+
+  // Longest answer to a one-line COMMIT that follows a WRITE of its thread while READs of the same bank
+  // come in every cycle the port allows: the 25 edges of a lone COMMIT and 5 for the WRITE, whose line
+  // reaches its write buffer 3 edges after its read and drains at the next edge, ahead of the READs
+  localparam int PROGRESS_LIMIT = 30;
 
   // Clocks, resets and test inputs
   real          period_ns;
@@ -380,6 +386,7 @@ module hdrcache_tb;
 
   // Measurements
   int               latency_max;
+  int               progress_max;
   bit               pattern_measuring;
   longint           pattern_edges [8][$];
   int               pattern_lines [8][$];
@@ -669,6 +676,11 @@ module hdrcache_tb;
     if (expected.group == GROUP_LATENCY) begin
       if (edge_number - expected.accept_edge > latency_max) begin
         latency_max = int'(edge_number - expected.accept_edge);
+      end
+    end
+    if (expected.group == GROUP_PROGRESS) begin
+      if (edge_number - expected.accept_edge > progress_max) begin
+        progress_max = int'(edge_number - expected.accept_edge);
       end
     end
     traffic_response(s, expected, data);
@@ -2240,6 +2252,31 @@ module hdrcache_tb;
     if (latency_max != 7) begin
       fail($sformatf("a READ on rotating banks took %0d cycles beside fill lines, not 7", latency_max));
     end
+
+    // A one-line COMMIT whose thread has a buffered edit, followed by READs of the same bank in every
+    // cycle: the commit's stream waits for the edit's drain, which must not wait for the READs
+    note("commit of an edited window beside reads of its bank");
+    for (int s = 0; s < 8; s++) begin
+      start_fill(s, 21, 4, 20);
+    end
+    settle_fills();
+    progress_max = 0;
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 40; k++) begin
+        send(s, OP_READ, 13, 0);
+      end
+      send_line(s, OP_WRITE, 21, 8, random_mask());
+      send(s, OP_COMMIT, 21, 0, '0, '0, GROUP_PROGRESS);
+      for (int k = 0; k < 150; k++) begin
+        send(s, OP_READ, 13, 0);
+      end
+    end
+    wait_idle();
+    if (progress_max > PROGRESS_LIMIT) begin
+      fail($sformatf("a COMMIT beside READs of its bank was answered after %0d cycles, over %0d", progress_max,
+                     PROGRESS_LIMIT));
+    end
+    note($sformatf("a COMMIT beside READs of its bank was answered after at most %0d cycles", progress_max));
 
     // Back-to-back edits of one line and of neighbouring lines
     note("back-to-back edits of one line");
