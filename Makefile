@@ -190,11 +190,12 @@ ci-checks:
 PROGRESS_CASES := fill commit random
 progress-probe:
 	@mkdir -p $(BUILD)/progress
-	@ls rtl/macro/*.sv $(SLICE_RTL) tests/progress_tb.sv > $(BUILD)/progress/files.f
+	@{ echo +define+PROGRESS_INTERNALS; ls rtl/macro/*.sv $(SLICE_RTL) tests/progress_tb.sv; } > $(BUILD)/progress/files.f
 	@failed=""; for case in $(PROGRESS_CASES); do \
 		echo "progress-probe: case $$case"; \
 		$(subst {top},progress_tb,$(subst {files},$(BUILD)/progress/files.f,$(SIM_FILES_COMMAND))) +case=$$case \
 			> $(BUILD)/progress/$$case.log 2>&1 || failed="$$failed $$case"; \
+		grep -q '^BENCH PASS' $(BUILD)/progress/$$case.log || failed="$$failed $$case"; \
 		grep -E '^progress_tb|ERROR' $(BUILD)/progress/$$case.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "progress-probe: failed:$$failed"; exit 1; fi; echo "progress-probe: passed"

@@ -13,6 +13,14 @@ gds = "build/hdr_slice/final.gds"
 name = "fakeram7_64x256"
 model = ["rtl/macro/fakeram7_64x256.sv"]
 
+# The slice alone under READs of one bank in every cycle: a fill and a commit stream whose thread has a
+# buffered edit must go on (tests/progress_tb.sv). The top's port stages leave gaps in a slice's
+# request stream, so the top's bench cannot hold a bank busy in every cycle.
+[[extra_bench]]
+top = "progress_tb"
+files = ["tests/progress_tb.sv"]
+plusargs = ["+case=fill", "+case=commit"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hdr_slice.func.sdc"]

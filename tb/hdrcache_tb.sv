@@ -2256,22 +2256,24 @@ module hdrcache_tb;
     // A one-line COMMIT whose thread has a buffered edit, followed by READs of the same bank in every
     // cycle: the commit's stream waits for the edit's drain, which must not wait for the READs
     note("commit of an edited window beside reads of its bank");
-    for (int s = 0; s < 8; s++) begin
-      start_fill(s, 21, 4, 20);
-    end
-    settle_fills();
     progress_max = 0;
-    for (int s = 0; s < 8; s++) begin
-      for (int k = 0; k < 40; k++) begin
-        send(s, OP_READ, 13, 0);
+    for (int phase = 0; phase < 10; phase++) begin
+      for (int s = 0; s < 8; s++) begin
+        start_fill(s, 21, 4, 20);
       end
-      send_line(s, OP_WRITE, 21, 8, random_mask());
-      send(s, OP_COMMIT, 21, 0, '0, '0, GROUP_PROGRESS);
-      for (int k = 0; k < 150; k++) begin
-        send(s, OP_READ, 13, 0);
+      settle_fills();
+      for (int s = 0; s < 8; s++) begin
+        for (int k = 0; k < 30 + phase; k++) begin
+          send(s, OP_READ, 13, 0);
+        end
+        send_line(s, OP_WRITE, 21, 8, random_mask());
+        send(s, OP_COMMIT, 21, 0, '0, '0, GROUP_PROGRESS);
+        for (int k = 0; k < 60; k++) begin
+          send(s, OP_READ, 13, 0);
+        end
       end
+      wait_idle();
     end
-    wait_idle();
     if (progress_max > PROGRESS_LIMIT) begin
       fail($sformatf("a COMMIT beside READs of its bank was answered after %0d cycles, over %0d", progress_max,
                      PROGRESS_LIMIT));

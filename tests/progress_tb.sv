@@ -126,9 +126,18 @@ module progress_tb;
   int load_cycle [3];
   int worst_wait;
   int lines_written;
+  int failures;
+
+  // Every check failure is counted, so that the run can end with BENCH PASS or BENCH FAIL
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL: %s", message);
+    $error("progress_tb: %s", message);
+  endfunction
 
   always @(posedge clk) begin
     cycle++;
+`ifdef PROGRESS_INTERNALS
     if (!reset && dut.u_hazard.fill_written) begin
       int waited;
       waited = cycle - load_cycle[dut.u_hazard.ring_read] + 1;
@@ -137,13 +146,14 @@ module progress_tb;
         worst_wait = waited;
       end
       if (waited > FILL_BOUND) begin
-        $error("progress_tb: a fill line was written %0d cycles after its transfer, over the bound of %0d",
-               waited, FILL_BOUND);
+        fail($sformatf("a fill line was written %0d cycles after its transfer, over the bound of %0d",
+                       waited, FILL_BOUND));
       end
     end
     if (!reset && dut.u_hazard.fill_load) begin
       load_cycle[dut.u_hazard.fill_load_slot] = cycle;
     end
+`endif
   end
 
   // Acknowledge every commit line on a random lane after a random delay
@@ -244,6 +254,14 @@ module progress_tb;
     end
   endtask
 
+  // End the run with the bench's verdict on its last line
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
   // Wait for a condition's count to reach a target, at most LIMIT cycles
   task automatic wait_count(ref int count, input int target, input string what);
     int cycles;
@@ -253,7 +271,7 @@ module progress_tb;
       cycles++;
     end
     if (count < target) begin
-      $error("progress_tb: %s: %0d of %0d after %0d cycles of READs to the same bank", what, count, target, LIMIT);
+      fail($sformatf("%s: %0d of %0d after %0d cycles of READs to the same bank", what, count, target, LIMIT));
     end
     else begin
       $display("progress_tb: %s: %0d after %0d cycles", what, count, cycles);
@@ -279,7 +297,7 @@ module progress_tb;
       int seed;
       static int read_shares [5] = '{0, 50, 90, 96, 99};
       if ($value$plusargs("seed=%d", seed)) begin
-        process::self().srandom(seed);
+        void'($urandom(seed));
       end
       random_acks = 1;
       worst_wait = 0;
@@ -292,10 +310,14 @@ module progress_tb;
       repeat (200) @(posedge clk);
       $display("progress_tb: case random, %0d fill lines written, longest wait %0d cycles (bound %0d)",
                lines_written, worst_wait, FILL_BOUND);
+`ifdef PROGRESS_INTERNALS
       if (lines_written < 1000) begin
-        $error("progress_tb: only %0d fill lines written in 20,000 cycles", lines_written);
+        fail($sformatf("only %0d fill lines written in 20,000 cycles", lines_written));
       end
-      $finish;
+`else
+      fail("the random case times fill lines inside the slice and needs PROGRESS_INTERNALS");
+`endif
+      finish_run();
     end
 
     // Fill threads 0 and 5 on an idle slice
@@ -331,7 +353,7 @@ module progress_tb;
     repeat (50) @(posedge clk);
     $display("progress_tb: %0d fill beats taken and %0d commit lines sent 50 cycles after the READs stop",
              beats_taken, lines_seen);
-    $finish;
+    finish_run();
   end
 
 endmodule
