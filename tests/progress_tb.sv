@@ -44,7 +44,35 @@ module progress_tb;
   logic [3:0]   ack_valid = 4'b0000;
   logic [19:0]  ack_thread = 20'd0;
 
-  always #1 clk = ~clk;
+  always #2 clk = ~clk;
+
+  // Inputs change just after a falling edge, and every pin and probe is sampled 1 time unit later,
+  // while all of them are still, so that the checks do not race the rising edge
+  logic sample_fill;
+  logic sample_request;
+  logic sample_commit;
+  logic [4:0] sample_commit_thread;
+  logic sample_written;
+  logic sample_load;
+  int   sample_ring_read;
+  int   sample_load_slot;
+
+  always @(negedge clk) begin
+    #1;
+    sample_fill = !reset && fill_valid && fill_ready;
+    sample_request = !reset && req_valid && req_ready;
+    sample_commit = !reset && cmt_valid;
+    sample_commit_thread = cmt_thread;
+`ifdef PROGRESS_INTERNALS
+    sample_written = !reset && dut.u_hazard.fill_written;
+    sample_load = !reset && dut.u_hazard.fill_load;
+    sample_ring_read = int'(dut.u_hazard.ring_read);
+    sample_load_slot = int'(dut.u_hazard.fill_load_slot);
+`else
+    sample_written = 1'b0;
+    sample_load = 1'b0;
+`endif
+  end
 
   hdr_slice dut (
     .clk         (clk),
@@ -108,14 +136,14 @@ module progress_tb;
   int       lines_seen;
 
   always @(posedge clk) begin
-    if (!reset && fill_valid && fill_ready) begin
+    if (sample_fill) begin
       void'(beats.pop_front());
       beats_taken++;
     end
-    if (!reset && req_valid && req_ready) begin
+    if (sample_request) begin
       void'(requests.pop_front());
     end
-    if (!reset && cmt_valid) begin
+    if (sample_commit) begin
       lines_seen++;
     end
   end
@@ -137,10 +165,9 @@ module progress_tb;
 
   always @(posedge clk) begin
     cycle++;
-`ifdef PROGRESS_INTERNALS
-    if (!reset && dut.u_hazard.fill_written) begin
+    if (sample_written) begin
       int waited;
-      waited = cycle - load_cycle[dut.u_hazard.ring_read] + 1;
+      waited = cycle - load_cycle[sample_ring_read] + 1;
       lines_written++;
       if (waited > worst_wait) begin
         worst_wait = waited;
@@ -150,10 +177,9 @@ module progress_tb;
                        waited, FILL_BOUND));
       end
     end
-    if (!reset && dut.u_hazard.fill_load) begin
-      load_cycle[dut.u_hazard.fill_load_slot] = cycle;
+    if (sample_load) begin
+      load_cycle[sample_load_slot] = cycle;
     end
-`endif
   end
 
   // Acknowledge every commit line on a random lane after a random delay
@@ -166,8 +192,8 @@ module progress_tb;
   bit   random_acks;
 
   always @(posedge clk) begin
-    if (!reset && cmt_valid && random_acks) begin
-      acks[$urandom_range(3)].push_back('{cycle + $urandom_range(1, 12), cmt_thread});
+    if (sample_commit && random_acks) begin
+      acks[$urandom_range(3)].push_back('{cycle + $urandom_range(1, 12), sample_commit_thread});
     end
   end
 
