@@ -19,9 +19,9 @@ gds = "build/hdr_slice/final.gds"
 lib = { slow = "build/hdr_slice/views/hdr_slice_slow.lib", typical = "build/hdr_slice/views/hdr_slice_typical.lib", fast = "build/hdr_slice/views/hdr_slice_fast.lib" }
 
 # Each slice copy counts with the power of the slice's own sign-off run in this bench's workload
-# (run 16, 46.44 mW with its SRAMs), since the slice's Liberty view carries no power of its own
+# (run 17, 46.30 mW with its SRAMs), since the slice's Liberty view carries no power of its own
 [power]
-macro_mw.hdr_slice = 46.44
+macro_mw.hdr_slice = 46.30
 
 [[mode]]
 name = "func"
