@@ -80,4 +80,10 @@ Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps) 
 16   hdrcache global route        08c71f6    -203.8 (est.) -60,663    -178.0 (SS)  794 edges n/a        180,144    16-insert-bound-ctrl-reset
 16   hdrcache detailed route      4f3aa84    -259.9        -75,319    -7.7 (FF)    n/a       43         231,524    16-insert-bound-ctrl-reset
 16   hdrcache sign-off, in groups 0d04f2f    -288.2        n/a        -17.8 (FF)   n/a       not run    231,524    16-insert-bound-ctrl-reset
+17   hdr_slice synthesis          3be7ec9    -100.1 (est.) n/a        n/a          n/a       n/a        44,469     17-fill-progress
+17   hdr_slice detailed route     3be7ec9    +2.4          0          +10.2 (FF)   0         0          63,124     17-fill-progress
+17   hdr_slice sign-off           44d7df0    +14.8         0          +10.8 (FF)   n/a       0          63,124     17-fill-progress
+17   hdrcache clock tree          5d11a40    -35.1         -111       -167.8 (SS)  n/a       n/a        154,581    17-fill-progress
+17   hdrcache global route        5d11a40    -293.4 (est.) -232,892   -168.9 (SS)  0 edges   n/a        182,014    17-fill-progress
+17   hdrcache detailed route      5d11a40    -205.9        -87,894    +18.1 (FF)   n/a       0          198,005    17-fill-progress
 ==== ============================ ========== ============= ========== ============ ========= ========== ========== =================

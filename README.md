@@ -12,134 +12,163 @@ all), and the top `hdrcache`, a strip with thread ports on its north edge,
 packet-buffer ports on its south edge and AXI4-Lite, clock, resets and scan
 at its west end.
 
-![Routed top, run 16](doc/images/hdrcache_routed.png)
+![Routed top, run 17](doc/images/hdrcache_routed.png)
 
-**Status: the slice is signed off at run 16 (SIGNOFF PASS); the top is
-routed but not signed off, and RTL freeze is not declared.** Run 16 mended two design faults (commit `7b8796a`): INSERT is
-now bounded by the header's 64 bytes of headroom since its fill, and a slice
-disabled in CTRL stays disabled across a core reset. Both levels were built
-again from synthesis (layout commit `0d04f2f`). The slice's second whole sign-off run, on the layout with its new SRAM clock relays (a scripted ECO stage after its detailed route), ended with SIGNOFF PASS, 27 checks passed (setup +12.1 ps, hold +10.3 ps, 46.44 mW, IR drop 0.39%; `runs/excerpts/hdr_slice_signoff_run16.txt`). The top
-routed with 43 router violations, and the flow's extracted timing gave setup
--259.9 ps (TNS -75,319 ps) and hold +23.2 ps (SS) and -7.7 ps (FF); its
-repair on routed wires aimed at 35 ps of hold and left hold buffers at
-11.95% of the cell area, over the 7% limit (3.54% in run 15). The top's sign-off checks ran in groups and had not all ended at the stop; read from the STA reports of its slack check, the top misses setup by -288.2 ps at SS (the commit groups' arbiters) and hold by -17.8 ps at FF in `func` and by -66.3 ps in `shift`, where `rst_n` still reaches its synchronizer's first register too early.
-The commit rate is now measured over commit lengths of 1 to 8 lines, and
-short commits miss one line per cycle (0.400 for one-line commits). A probe
-found that a fill beat or a commit line can wait without bound behind READs
-of its bank (`make progress-probe`, a listed miss). Figures come from the
-runs in [runs/](runs/runs.rst): run 16 is the rebuild above
-([runs/16-insert-bound-ctrl-reset](runs/16-insert-bound-ctrl-reset.rst)),
-run 15 the top's previous layout and run 14 the slice's previous whole
-sign-off run (SIGNOFF PASS on commit `9fb0f7f`, before the mends).
-The clean-clone CI run of commit `0d04f2f` passed in 88 minutes, on a machine shared with the sign-off runs.
+**Status: the slice is signed off at run 17 (SIGNOFF PASS); the top is
+routed with no router violation but not signed off, and RTL freeze is not
+declared.** Run 17 mended a liveness fault of the slice (RTL `3be7ec9`): a
+fill line or a commit stream whose thread had an edit in a write buffer
+waited without bound behind READs of that bank in every cycle. Such a drain
+now goes ahead of requests and commit reads, and the interface gives a fill
+beat a bound of 460 cycles from the read port, derived in the plan; the
+slice's share (25 edges from its pins) is timed by `make progress-probe`,
+which now runs in CI. Both levels were built again. The slice's whole
+sign-off run ended with SIGNOFF PASS, 27 checks passed (setup +14.8 ps,
+hold +10.8 ps, 46.30 mW, IR drop 0.39%;
+`runs/excerpts/hdr_slice_signoff_run17.txt`). The top routed with no router
+violation; the flow's extracted timing gives setup -205.9 ps (TNS -87,894
+ps) and hold +29.1 ps (SS) and +18.1 ps (FF), and hold buffers are 5.09% of
+the cell area. Its sign-off checks ran in groups and had not all ended at
+the stop (see below). The top's power with each slice at its sign-off power
+is 521.09 mW and its IR drop 2.42% (VDD) and 6.71% (VSS) against 2%, both
+measured on run 16's layout. Short commits miss one line per cycle (0.400
+for one-line commits). Figures come from the runs in
+[runs/](runs/runs.rst): run 17 is the rebuild above
+([runs/17-fill-progress](runs/17-fill-progress.rst)), run 16 the one
+before it. The clean-clone CI run of commit `ad7a3a9` (the last change to
+code, bench, flow or Makefile) passed in 79 minutes, on a machine shared
+with the layout and sign-off runs.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup WNS, slice, all modes and corners | >= 0 | +12.1 ps (SS, `func`), from the sign-off slack check, which passed 36 of 36 (paths through the SRAMs are estimates: typical-only views) | 16 |
-| Hold WNS, slice, all modes and corners | >= 0 | +10.3 ps (FF), sign-off | 16 |
-| Setup WNS, top, `func`, SS | >= 0 | -288.2 ps at SS (`u_commit_xbar.g_group[1].u_group.claim[2]` into `g_group[2].select_copy`), -21.7 ps at TT, read from the sign-off slack check's STA reports (the check had not ended); the flow's extraction gave -259.9 ps (TNS -75,319 ps): **missed** | 16 |
-| Hold WNS, top | >= 0 | `func`: +20.2 ps at SS, +5.6 ps at TT, -17.8 ps at FF (`scan_in[6]` into `u_axi_reset.stage1`, and lane and port paths to -8.3 ps); `shift`: -66.3 ps at SS and -57.7 ps at FF from `rst_n` into `u_core_reset.stage1`; from the slack check's STA reports (not ended): **missed** | 16 |
-| Top routing | no violation | 43 router violations after the repair rounds (3 corner spacing, 6 end-of-line keep-out, 3 end-of-line spacing, 4 metal spacing, 1 minimum area, 13 rect-only, 3 off-grid, 10 shorts), most at the slices' south pins near x = 544 to 651 um, by slice 7 (x = 1,333 um) and at the south edge near x = 871 um; run 15 had 16: **missed** | 16 |
-| SLVT share | <= 25% of cells | 15.79% slice, 7.93% top (routed) | 16 |
-| Hold buffers | < 7% of cell area, aim 5% | 5.30% slice (routed), over the aim; 11.95% top (routed), from the routed repair's 35 ps hold target: **missed** | 16 |
-| Slice clock insertion | <= 200 ps | 238.0 ps at the latest register (flow's report; sign-off's mean latency 203.8 ps): **missed** | 16 |
-| Clock at a slice pin | <= 450 ps | not measured on run 16; run 15: 443.0 to 458.6 ps early and 496.4 to 514.1 ps late: **missed** | 15 |
-| Insertion delay, skew, flat | <= 650 ps, <= 120 ps | SS: 1,113.5 ps and 288.9 ps; FF: 815.4 ps and 187.9 ps, on the sign-off group runs' parasitics (the latest are the AXI4-Lite registers): **missed** | 16 |
-| Flat timing, both levels | setup and hold >= 0 | not run: the project's script compares with each level's whole sign-off report, and the top has none | 16 |
-| Port register skew, slice | 5% of the period | 13.4 ps, sign-off (clocks check 10 of 10) | 16 |
-| Max transition, data | 120 ps (A0) | slice: no pin over at any corner after the SRAM clock relays, sign-off (13 of 13); top: 18 pins over at SS (worst 193.0 ps, `load_slew217201/A`, then clock-trunk buffers at 137 to 151 ps) and 16 at FF, from the STA reports of the top's sign-off run (not ended): **missed** | 16 |
-| Power, workload | none | slice 46.44 mW (sign-off, run 16, SRAMs at the 5 mW the limits state; run 14: 48.84 mW); top: the check counts each slice copy with the slice's sign-off power (48.84 mW, run 14) since `5593d8c`, because the slice's Liberty view carries none (run 16's first power run gave each `u_slice` 0.0 W); the power check of that run passed (3 of 3), with an instance table of 149.6 mW that still lists each `u_slice` at 0.0 W, so the added 8 x 48.84 mW is not seen in the table; its total and IR drop had not ended at the stop | 16 |
-| Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off | 16 |
-| Static IR drop, top share | 2% | not measured with the slices' current: the check that counts it had not ended at the stop; run 15, without the slices' current: VDD 1.23%, VSS 4.43%: **missed** | 16 |
-| B0 exposure | <= 1.5% of instances | slice 0.10% (68 of 65,738 instances, nets over 90 ps, no hold endpoint under 5 ps); top 0.57% (139 hold endpoints under 5 ps and 1,173 nets over 90 ps, of 231,532 instances), on the sign-off group runs' parasitics | 16 |
+| Setup WNS, slice, all modes and corners | >= 0 | +14.8 ps (SS, `func`), from the sign-off slack check, which passed 36 of 36 (paths through the SRAMs are estimates: typical-only views) | 17 |
+| Hold WNS, slice, all modes and corners | >= 0 | +10.8 ps (FF), sign-off | 17 |
+| Setup WNS, top, `func`, SS | >= 0 | -205.9 ps (TNS -87,894 ps) from the flow's extraction (`u_commit_xbar.g_column[1].g_port[2].u_lane.head_data[237]`, then group 1's `claim[2]`); sign-off's slack check had not ended at the stop, and its STA reports give -222.1 ps at SS (group 1's `claim[3]` into `claim[2]`) and +37.4 ps at TT: **missed** | 17 |
+| Hold WNS, top | >= 0 | flow: +29.1 ps at SS, +18.1 ps at FF; on sign-off's parasitics (the B0 check's timing) 3,790 endpoints under 5 ps at FF in `func`, down to -25.8 ps at the thread-port input registers (`u_thr_pipe5.input_data`), none under 5 ps at SS in either mode; the slack check's STA reports (not ended) give +5.0 ps at SS and -7.9 ps at TT in `func` (`thr5_rsp_ready` into a clock gate's enable), FF and `shift` not reported by the stop: **missed** | 17 |
+| Top routing | no violation | the router's last pass reports no violation (run 16: 43); sign-off's routing check not run | 17 |
+| SLVT share | <= 25% of cells | 20.15% slice, 9.88% top (routed) | 17 |
+| Hold buffers | < 7% of cell area, aim 5% | 4.77% slice, 5.09% top (routed; run 16: 11.95%), the top over the aim | 17 |
+| Slice clock insertion | <= 200 ps | 236.0 ps at the latest register (flow's report; sign-off's mean latency 203.5 ps): **missed** | 17 |
+| Clock at a slice pin | <= 450 ps | not measured on runs 16 and 17; run 15: 443.0 to 458.6 ps early and 496.4 to 514.1 ps late: **missed** | 15 |
+| Insertion delay, skew, flat | <= 650 ps, <= 120 ps | SS: 1,073.0 ps and 255.7 ps; FF: 774.9 ps and 153.8 ps, on the sign-off group runs' parasitics (the latest are the AXI4-Lite registers behind their clock gate): **missed** | 17 |
+| Flat timing, both levels | setup and hold >= 0 | not run: the project's script compares with each level's whole sign-off report, and the top has none | 17 |
+| Port register skew, slice | 5% of the period | 11.2 ps, sign-off (clocks check 10 of 10) | 17 |
+| Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off (electrical passed); top: 31 pins over at SS in the slack check's STA report (not ended), worst 283.5 ps at `load_slew151724/A` and `u_slice4/test_mode` (the `test_mode` net to the slices), then clock-gate subtrees at 190 to 196 ps: **missed** | 17 |
+| Power, workload | none | slice 46.30 mW (sign-off, run 17, SRAMs 35.17 mW at the 5 mW the limits state); top 521.09 mW on run 16's layout with each slice copy at its sign-off power (46.44 mW, run 16), 371.52 mW of it the slices (`runs/excerpts/hdrcache_power_ir_run16.txt`); on run 17's layout the power and IR checks had not ended at the stop | 16, 17 |
+| Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off | 17 |
+| Static IR drop, top share | 2% | VDD 2.42% (17 mV at `u_slice2`), VSS 6.71% (47 mV at `u_slice5`), on run 16's layout with the slices' current; not measured on run 17's layout (its run had not ended at the stop): **missed** | 16, 17 |
+| B0 exposure | <= 1.5% of instances | slice 0.06% (41 instances); top 2.50% (3,793 hold endpoints under 5 ps at FF and 1,159 nets over 90 ps, of 198,013 instances), on the sign-off runs' parasitics: top **missed** (run 16: 0.57%, with the 35 ps hold target) | 17 |
 | Read latency | <= 8 cycles | 7 cycles | bench |
 | Slice lines per cycle | >= 1.0 | 1.0 | bench |
 | Commit lines per cycle | >= 1.0 | 0.400, the slowest slice over commit lengths of 1 to 8 lines: 0.400, 0.615 and 0.857 for one to three lines, 1.000 from four lines up; a COMMIT holds one of its port's 8 response credits until its response leaves: **missed** | bench |
 | Write-back lines per cycle | >= 4.0 | 4.0 | bench |
-| Fill and commit progress under traffic | a bound | none: behind READs of the same bank in every cycle a fill line and a commit stream wait without bound (`make progress-probe` fails): **missed** | probe |
-| Coverage, mutants | 90% lines and branches; sign-off's mutant rates | slice: both passed (sign-off, run 16); top: both passed in the CI of `0d04f2f`; survivors listed below | 16 |
-| Gate-level simulation | every bench run | slice 22 of 22 (sign-off, run 16); top: not run on run 16 (run 15: 22 of 22) | 16 |
-| Equivalence with the RTL | proved | slice routed netlist: sign-off equiv 6 of 6 and rtl 6 of 6 passed; top's routed netlist: sign-off equiv 6 of 6 and rtl 6 of 6 passed | 16 |
-| Scan chains, shift simulation | every chain shifts | slice 4 chains, 12,504 flops; top 8 chains, 143,272 flops through the slices, both on the routed netlists | 16 |
-| Four-state control outputs after reset | none unknown | none in 370 cycles on the RTL and the routed netlists | 16 |
-| Cells | 1.5 x 68,000 a level | slice 45,806, top 102,112 synthesized (sign-off's size check passed at both levels) | 16 |
-| Outline | aspect 6:1 to 7:1 | 1,391.7 x 215.2 um (6.47:1, 299,488 um2), slice 158.976 x 124.2 um; not frozen | 16 |
+| Fill and commit progress under traffic | a bound | a fill beat within 460 cycles of its transfer at the read port (derived in the plan); the slice's share, 25 edges from its pins, timed under random traffic (longest 12 to 14 cycles) by `make progress-probe`; a COMMIT after a WRITE beside READs of its bank answered within 30 cycles (bench); the top's share is not measured | probe, bench |
+| Coverage, mutants | 90% lines and branches; sign-off's mutant rates | slice: both passed (sign-off, run 17); top: both passed in the CI of `ad7a3a9`; survivors listed below | 17 |
+| Gate-level simulation | every bench run | slice 22 of 22 (sign-off, run 17); top: not run on runs 16 and 17 (run 15: 22 of 22) | 17 |
+| Equivalence with the RTL | proved | slice routed netlist: sign-off equiv 6 of 6 and rtl 6 of 6 passed; top's routed netlist: sign-off equiv 6 of 6 and rtl 6 of 6 passed | 17 |
+| Scan chains, shift simulation | every chain shifts | slice 4 chains, 12,504 flops; top 8 chains, 143,272 flops through the slices, both on the routed netlists | 17 |
+| Four-state control outputs after reset | none unknown | none in 370 cycles on the routed netlists (run 17) and the RTL | 17 |
+| Cells | 1.5 x 68,000 a level | slice 44,469, top 102,112 synthesized (sign-off's size check passed at both levels) | 17 |
+| Outline | aspect 6:1 to 7:1 | 1,388.3 x 214.65 um (6.47:1, 297,996 um2), slice 158.544 x 123.66 um, both sized from their synthesized area; not frozen | 17 |
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface, review table, protocol models and reference model
-  (`doc/`, `model/`).
+  (`doc/`, `model/`), with a bound for a fill beat under traffic.
 - RTL of both levels at full size, one module per file (`rtl/`), with the
-  INSERT growth bound and CTRL kept across a core reset.
+  INSERT growth bound, CTRL kept across a core reset, and a bank order in
+  which a fill line and a commit stream always go on.
 - The self-checking top-level testbench with eleven runs, passing on the RTL
-  at both levels (`tb/`), with tests of the INSERT headroom against a
-  packet-buffer check and of CTRL across core resets on every slice, both
-  seen to fail on the RTL before the mends.
+  (`tb/`), and the slice's progress bench (`tests/progress_tb.sv`, `make
+  progress-probe`, in CI), each new check seen to fail on the RTL before its
+  mend.
 - Constraints by mode (`constraints/`), synthesis and equivalence of both
   levels, scan swap and stitching, clock trees, power grids.
-- Both levels routed to GDS (run 16), with the scan chains shifting and no
-  control output unknown after reset on the routed netlists.
+- Both levels routed to GDS (run 17), the top with no router violation, with
+  the scan chains shifting and no control output unknown after reset on the
+  routed netlists.
 - The slice: placed, routed with no router violations, its SRAM clock wires
   split by a scripted ECO stage, views for each corner in a session of its
-  own, GDS, and signed off: SIGNOFF PASS in run 16, 27 checks passed
-  (`runs/excerpts/hdr_slice_signoff_run16.txt`). Its own targets that the
+  own, GDS, and signed off: SIGNOFF PASS in run 17, 27 checks passed
+  (`runs/excerpts/hdr_slice_signoff_run17.txt`). Its own targets that the
   command does not judge are listed below where open.
+- The top's power with the slices' own power (521.09 mW on run 16's layout,
+  `runs/excerpts/hdrcache_power_ir_run16.txt`); its IR drop is open below.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's sign-off. No whole run of the top has ended. Run 16's checks
-  were run in groups on the routed top. Passed: lock, design, size, structure, equiv, rtl and placement. The slack, electrical, clocks and constraint checks (sdc, constrained, exceptions), and macros, grid, parasitics, corners, crossings and LVS, had not ended at the stop; their STA reports are read above. DRC was not run: at
-  the top it cuts the GDS into about 600 windows at about 7 minutes a window
-  and job (run 14), hours beyond the time this run had. The routing check was
-  not run (it had not ended after two hours in run 15); the router's own
-  report gives 43 violations.
-- The top's timing: setup -288.2 ps at SS and hold -17.8 ps at FF in `func`, and -66.3 ps in `shift` from `rst_n`, from the sign-off slack check's STA reports (the check had not ended). The tree stage's repair of the reset pins' hold did not reach `rst_n`: the functional SDC gives the reset pins no input delay, so that repair times nothing from them. The worst paths are those of run 15,
-  through the fill crossbar's lanes, whose registers spread along the strip,
-  into their clock gates' enables. The repair on routed wires kept setup at
-  -260 ps through 19 rounds while it mended hold.
-- The top's hold buffers (11.95% of the cell area, against 7%). The repair on
-  routed wires aimed at 35 ps of hold, because run 15's sign-off timed hold
-  at FF about 30 ps worse than the flow's extraction, and that target took the
-  top from about 180,000 to 231,524 cells. The cause of that gap is not
-  found, so the next layout needs it before a lower target.
-- The top's power and IR drop with the slices' own power. Run 16's first power run counted each slice by its Liberty view, 0.0 W a copy, so the SRAMs' 160 mW and the slices' logic were left out, as they were in run 15's 142.8 mW and its IR figures. The configuration now adds the slice's sign-off power (48.84 mW, run 14; run 16's slice gives 46.44 mW) to each copy. With it the power check passed, but its instance table still lists each slice at 0.0 W (149.6 mW in all), and the IR drop had not ended at the stop, so the top's drop with the slices' current is not known and it is not shown that the added power reaches it.
+- The top's sign-off. No whole run of the top has ended. Run 17's checks
+  ran in groups on the routed top. Passed: lock, size, design, structure,
+  equiv (6 of 6), rtl (6 of 6), placement and crossings. Parasitics, levels,
+  LVS, macros, grid, slack, electrical, clocks, sdc, constrained,
+  exceptions, corners, power and IR had not ended at the stop; the slack
+  check's STA reports are read above. DRC was not run: at the top it cuts the
+  GDS into about 600 windows at about 7 minutes a window and job (run 14),
+  hours beyond the time this run had. The routing check was not run (it had
+  not ended after two hours in run 15); the router's last pass reports no
+  violation. Gatesim was not run at the top.
+- The top's timing: setup -205.9 ps in the flow's extraction and -222.1 ps
+  in sign-off's STA report at SS, in the commit crossbar's group arbiters and
+  lanes (a group's `claim` register into the next group's select through the
+  lane between them, about 350 um of wire in one cycle) and the fill
+  crossbar's group registers; the repair on routed wires kept setup at -206
+  ps through 9 rounds. Hold at FF on sign-off's parasitics: 3,790 endpoints
+  under 5 ps, down to -25.8 ps at the thread-port input registers, where the
+  flow's extraction gives +18.1 ps; the cause of that gap between the flow's
+  and sign-off's FF hold (20 to 45 ps, since run 15) is not found. The reset
+  pins' shift-mode hold, missed by -66.3 ps in run 16, is repaired in the
+  tree stage now, and the B0 check finds no hold endpoint under 5 ps at SS in
+  `shift`; sign-off's shift report had not come by the stop.
+- Electrical at the top: 31 pins over the 120 ps slew limit at SS, the worst
+  on the `test_mode` net into the slices (283.5 ps) and on clock-gate
+  subtrees (190 to 196 ps).
+- B0 exposure at the top: 2.50% against 1.5%, from the FF hold endpoints
+  above (run 16's 35 ps hold target gave 0.57% but 11.95% hold buffers).
+- The top's IR drop with the slices' current: 2.42% on VDD and 6.71% on VSS
+  against 2% (run 16's layout, 521.09 mW). Every VSS node stands 27 to 47 mV
+  above the feed points while VDD nodes drop 1 to 17 mV, with the same feed
+  points, straps and via counts on both nets; the cause is not found.
 - The commit rate: one to three lines a commit give 0.400, 0.615 and 0.857
   lines per cycle, because every COMMIT holds one of its port's 8 response
   credits until its response leaves. Meeting 1.0 needs more credits or a
   shorter commit round trip, an RTL change that was not made.
-- Fill and commit progress under traffic: behind READs of the same bank in
-  every cycle, a fill line and a commit stream wait without bound (6 of 16
-  fill beats taken in 400 cycles, no commit line; both go on within 50 cycles
-  once the READs stop). The write buffer that holds the thread's earlier line
-  drains below the READs' priority while it is not urgent, and the fill or
-  commit waits for it. `make progress-probe` shows it and fails; the
-  interface therefore gives no bound for a fill beat under traffic. Mending
-  it is an RTL change that was not made.
-- The top's clock tree: flat insertion and skew, the slices' clock pins
-  (run 15: up to 458.6 ps early and 514.1 ps late against 450 ps, not
-  measured on run 16) and B0's exposure. B0's exposure passes at the top (0.57%) at the cost of the hold buffers above.
-- The top's 43 router violations.
-- The slice's tree insertion (238.0 ps against 200 ps) and its port budgets,
+- The fill bound at the read port (460 cycles) is derived in the plan and
+  not measured; only the slice's share is timed. The progress bench's commit
+  case passes on the RTL from before the mend when registers start at random
+  values (sign-off's simulation), so it depends on state that reset does not
+  set.
+- The top's clock tree: flat insertion and skew (run 16: 1,113.5 and 288.9
+  ps at SS), the slices' clock pins (run 15: up to 458.6 ps early and 514.1
+  ps late against 450 ps), neither measured on run 17.
+- The slice's tree insertion (236.0 ps against 200 ps) and its port budgets,
   not measured since run 10.
 - Hand-off: the Makefile has no `views` target, the top's hand-off views
   (LEF, Liberty, SDC) are not written, and the B0 revision (the hold and
   transition ECO) is not built.
 - RTL freeze. The top's setup is not met and its cause lies in the
-  crossbars' structure, and the commit rate and the progress probe call for
-  RTL changes, so the outline above is the current netlists', not frozen.
+  crossbars' structure, and the commit rate calls for an RTL change, so the
+  outline above is the current netlists', not frozen.
 - CI takes the top through its clock tree only; the top's detailed route and
-  repair took 105 minutes in run 16.
-- Mutants that survive the bench: the slice's 9 and 95, argued as in earlier runs (a reset write of one `tail_line` entry going to another, read only after a fill rewrites it; `evt_line` pulsing during the slice's reset, which reaches only the LINES counter that is cleared in exactly those cycles), not proved by a tool; the top's 6, 9, 27, 94, 106 and 109 in the CI of `0d04f2f`. Mutant 27 (a bit of `head_end`'s reset value) takes the place of run 15's 26 and, like it, is not seen before a descriptor rewrites the field; 6 inverts a bit of a chained multiplexer of which only the top bit is read, and 9 looks to be of the same kind, which is not checked; 94 loads `s3_op` while `s3_valid` is low; 106 raises a slice's ready one edge early while the port stages in front of it still clear; 109 is not analysed. The check passed with them.
+  repair took about 100 minutes in run 17.
+- Mutants that survive the bench: the slice's 9 and 95, argued as in earlier
+  runs (a reset write of one `tail_line` entry going to another, read only
+  after a fill rewrites it; `evt_line` pulsing during the slice's reset,
+  which reaches only the LINES counter that is cleared in exactly those
+  cycles), not proved by a tool; the slice's 98 and 106 (99 and 107 in CI),
+  in the new bank order, which the progress bench's fill and commit cases
+  fail in the project's simulator but not in sign-off's mutant runs, where
+  the slice's request ready falls in 6 of 54 cycles of the READ stream and
+  the buffer drains in the gaps (why that model's ready differs was not
+  found); the top's 6, 9, 23, 28, 94, 106 and 109 in the CI run of
+  `ad7a3a9`, not analysed one by one in this run. Each mutant check passed
+  with them.
 - The slice's ECO stage (`flow/hdr_slice/eco.tcl`) runs on every build, in
   the flow and in CI; no ECO script or patch of an earlier layout is kept
-  outside the build. The top of run 16 was laid out against the slice's
-  views from before that stage (the ECO moved no pin and changed M5 and M6
-  obstructions near the slice's north edge), and its sign-off reads the views
-  after it.
+  outside the build.
 - Possible limit misstatement: the locked limits give 68,000 cells a level,
   where the requirements estimate 34,000 (pending row `planned_cells`).
 The sign-off limits in `signoff/*.limits.toml` set 68,000 cells for each
@@ -158,7 +187,7 @@ Everything is built by `make` from the committed files into `build/`:
 | `make layout-final` | both levels to GDS, with pictures |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (outside CI) |
 | `make model` | the protocol models (outside CI, needs Rumur) |
-| `make progress-probe` | the slice's progress under bank traffic (outside CI; fails on the current RTL, a listed miss) |
+| `make progress-probe` | the slice's progress under bank traffic: fill and commit beside READs of their bank in every cycle, and every fill line timed against 25 edges under random traffic (in CI) |
 | `make lint` | lint of the whole RTL |
 
 The build needs the installed `signoff` command, which is the project's
