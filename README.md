@@ -141,9 +141,10 @@ Open, each with its figure in `signoff/pending`:
   case passes on the RTL from before the mend when registers start at random
   values (sign-off's simulation), so it depends on state that reset does not
   set.
-- The top's clock tree: flat insertion and skew (run 16: 1,113.5 and 288.9
-  ps at SS), the slices' clock pins (run 15: up to 458.6 ps early and 514.1
-  ps late against 450 ps), neither measured on run 17.
+- The top's clock tree: flat insertion and skew 1,073.0 and 255.7 ps at SS
+  and 774.9 and 153.8 ps at FF (run 17, against 650 and 120 ps); the slices'
+  clock pins not measured since run 15 (up to 458.6 ps early and 514.1 ps
+  late against 450 ps).
 - The slice's tree insertion (236.0 ps against 200 ps) and its port budgets,
   not measured since run 10.
 - Hand-off: the Makefile has no `views` target, the top's hand-off views
@@ -182,7 +183,7 @@ Everything is built by `make` from the committed files into `build/`:
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants, synthesis, layout as far as CI takes it (the slice to GDS views, the top through its clock tree), early and routed sign-off checks, equivalence, the floorplan check and the project's own checks (60 to 90 minutes on 15 cores, above the 30 minutes aimed at) |
+| `make ci` | the test command: the progress probe, bench, coverage and mutants, synthesis, layout as far as CI takes it (the slice to GDS views, the top through its clock tree), early and routed sign-off checks, equivalence, the floorplan check and the project's own checks (60 to 90 minutes on 15 cores, above the 30 minutes aimed at) |
 | `make synth`, `make eq` | synthesis and equivalence of both levels |
 | `make layout-final` | both levels to GDS, with pictures |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (outside CI) |
