@@ -155,7 +155,8 @@ func, SS       -222.1         +5.0          commit group 1's ``claim[3]`` into
                                             into a column-1 lane (-206.9)
 func, TT       +37.4          -7.9          ``thr5_rsp_ready`` into a clock
                                             gate's enable
-func, FF       not reported by the stop
+func, FF       +137.2         -20.4         ``thr5_req_data[14]`` into
+                                            ``u_thr_pipe5.input_data[14]``
 shift          not reported by the stop
 ============== ============== ============= ==================================
 

@@ -46,7 +46,7 @@ with the layout and sign-off runs.
 | Setup WNS, slice, all modes and corners | >= 0 | +14.8 ps (SS, `func`), from the sign-off slack check, which passed 36 of 36 (paths through the SRAMs are estimates: typical-only views) | 17 |
 | Hold WNS, slice, all modes and corners | >= 0 | +10.8 ps (FF), sign-off | 17 |
 | Setup WNS, top, `func`, SS | >= 0 | -205.9 ps (TNS -87,894 ps) from the flow's extraction (`u_commit_xbar.g_column[1].g_port[2].u_lane.head_data[237]`, then group 1's `claim[2]`); sign-off's slack check had not ended at the stop, and its STA reports give -222.1 ps at SS (group 1's `claim[3]` into `claim[2]`) and +37.4 ps at TT: **missed** | 17 |
-| Hold WNS, top | >= 0 | flow: +29.1 ps at SS, +18.1 ps at FF; on sign-off's parasitics (the B0 check's timing) 3,790 endpoints under 5 ps at FF in `func`, down to -25.8 ps at the thread-port input registers (`u_thr_pipe5.input_data`), none under 5 ps at SS in either mode; the slack check's STA reports (not ended) give +5.0 ps at SS and -7.9 ps at TT in `func` (`thr5_rsp_ready` into a clock gate's enable), FF and `shift` not reported by the stop: **missed** | 17 |
+| Hold WNS, top | >= 0 | flow: +29.1 ps at SS, +18.1 ps at FF; on sign-off's parasitics (the B0 check's timing) 3,790 endpoints under 5 ps at FF in `func`, down to -25.8 ps at the thread-port input registers (`u_thr_pipe5.input_data`), none under 5 ps at SS in either mode; the slack check's STA reports (not ended) give +5.0 ps at SS and -7.9 ps at TT in `func` (`thr5_rsp_ready` into a clock gate's enable) and -20.4 ps at FF (`thr5_req_data[14]` into `u_thr_pipe5.input_data[14]`, the thread-port inputs), `shift` not reported by the stop: **missed** | 17 |
 | Top routing | no violation | the router's last pass reports no violation (run 16: 43); sign-off's routing check not run | 17 |
 | SLVT share | <= 25% of cells | 20.15% slice, 9.88% top (routed) | 17 |
 | Hold buffers | < 7% of cell area, aim 5% | 4.77% slice, 5.09% top (routed; run 16: 11.95%), the top over the aim | 17 |
