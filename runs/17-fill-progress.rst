@@ -140,8 +140,7 @@ The slice's whole run is above. The top's checks ran in four group runs
 beside each other after the layout, since a whole top run does not fit the
 time left. Passed: lock, size, design, structure, equiv (6 of 6), rtl (6 of
 6), placement and crossings (3 of 3). Parasitics, levels, LVS, macros, grid,
-slack, electrical, clocks, sdc, constrained, exceptions, corners, power and
-IR had not ended at the stop. The power and IR run was started again on
+slack, electrical, clocks, sdc, constrained, exceptions, corners and IR had not ended at the stop (power passed, 3 of 3; its total is written when the run ends). The power and IR run was started again on
 feed points regenerated from run 17's grid (the top's outline shrank to
 1,388.286 x 214.65 um, and its first start read run 16's points). The slack
 check's STA reports, read as they stood:

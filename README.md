@@ -56,7 +56,7 @@ with the layout and sign-off runs.
 | Flat timing, both levels | setup and hold >= 0 | not run: the project's script compares with each level's whole sign-off report, and the top has none | 17 |
 | Port register skew, slice | 5% of the period | 11.2 ps, sign-off (clocks check 10 of 10) | 17 |
 | Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off (electrical passed); top: 31 pins over at SS in the slack check's STA report (not ended), worst 283.5 ps at `load_slew151724/A` and `u_slice4/test_mode` (the `test_mode` net to the slices), then clock-gate subtrees at 190 to 196 ps: **missed** | 17 |
-| Power, workload | none | slice 46.30 mW (sign-off, run 17, SRAMs 35.17 mW at the 5 mW the limits state); top 521.09 mW on run 16's layout with each slice copy at its sign-off power (46.44 mW, run 16), 371.52 mW of it the slices (`runs/excerpts/hdrcache_power_ir_run16.txt`); on run 17's layout the power and IR checks had not ended at the stop | 16, 17 |
+| Power, workload | none | slice 46.30 mW (sign-off, run 17, SRAMs 35.17 mW at the 5 mW the limits state); top 521.09 mW on run 16's layout with each slice copy at its sign-off power (46.44 mW, run 16), 371.52 mW of it the slices (`runs/excerpts/hdrcache_power_ir_run16.txt`); on run 17's layout the power check passed (3 of 3, at 46.30 mW a slice copy) and its total is written only when the run ends, which with the IR check it had not at the stop | 16, 17 |
 | Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off | 17 |
 | Static IR drop, top share | 2% | VDD 2.42% (17 mV at `u_slice2`), VSS 6.71% (47 mV at `u_slice5`), on run 16's layout with the slices' current; not measured on run 17's layout (its run had not ended at the stop): **missed** | 16, 17 |
 | B0 exposure | <= 1.5% of instances | slice 0.06% (41 instances); top 2.50% (3,793 hold endpoints under 5 ps at FF and 1,159 nets over 90 ps, of 198,013 instances), on the sign-off runs' parasitics: top **missed** (run 16: 0.57%, with the 35 ps hold target) | 17 |
@@ -103,9 +103,9 @@ Open, each with its figure in `signoff/pending`:
 
 - The top's sign-off. No whole run of the top has ended. Run 17's checks
   ran in groups on the routed top. Passed: lock, size, design, structure,
-  equiv (6 of 6), rtl (6 of 6), placement and crossings. Parasitics, levels,
-  LVS, macros, grid, slack, electrical, clocks, sdc, constrained,
-  exceptions, corners, power and IR had not ended at the stop; the slack
+  equiv (6 of 6), rtl (6 of 6), placement, crossings and power. Parasitics,
+  levels, LVS, macros, grid, slack, electrical, clocks, sdc, constrained,
+  exceptions, corners and IR had not ended at the stop; the slack
   check's STA reports are read above. DRC was not run: at the top it cuts the
   GDS into about 600 windows at about 7 minutes a window and job (run 14),
   hours beyond the time this run had. The routing check was not run (it had
