@@ -347,9 +347,9 @@ response in slot order. A COMMIT that fails with NOT_READY also answers in
 slot order.
 
 A COMMIT holds its credit until its response leaves, so at most eight
-commits are under way at once. A lone one-line COMMIT is answered 25 edges
-after the pins accept it, so a slice completes at most eight commits per round
-trip. With every write-back port ready, the stream reads one window line per
+commits are under way at once. A lone one-line COMMIT is answered 19 to 25
+edges after the pins accept it, depending on the slice and the write-back
+port, so a slice completes at most eight commits per round trip. With every write-back port ready, the stream reads one window line per
 cycle for commits of four lines or more. Shorter commits are limited by
 the 8 response credits and give fewer lines per cycle (see Verification for
 the measured rates).
