@@ -93,18 +93,22 @@ CHECK_NETLIST_MODELS := --kit-models --model rtl/macro/fakeram7_64x256.sv
 # instantiates, so every model in rtl/macro that it does not list is added.
 CHECK_RTL_MODELS := $(foreach model,$(filter-out $(DESIGN_RTL),$(wildcard rtl/macro/*.sv)),--model $(model))
 
+# Each run starts from power-up with the shortest resets that the integration notes allow (the
+# testbench's defaults), once in each phase of axi_clken
+FOUR_STATE_CASES := --case +clken_phase=0 --case +clken_phase=1
+
 four-state-rtl:
 	$(call need,$(DESIGN_RTL),design.json)
 	$(CHECK_PYTHON) scripts/four_state_sim --label rtl --sim '$(CHECK_SIM)' --work $(CHECK_OUT)/four_state/rtl \
-		$(CHECK_RTL_MODELS) $(DESIGN_RTL)
+		$(FOUR_STATE_CASES) $(CHECK_RTL_MODELS) $(DESIGN_RTL)
 
 four-state-synth:
 	$(CHECK_PYTHON) scripts/four_state_sim --label synth --sim '$(CHECK_SIM)' --work $(CHECK_OUT)/four_state/synth \
-		$(CHECK_NETLIST_MODELS) $(TOP_SYNTH)/synth.v $(SLICE_SYNTH)/synth.v
+		$(FOUR_STATE_CASES) $(CHECK_NETLIST_MODELS) $(TOP_SYNTH)/synth.v $(SLICE_SYNTH)/synth.v
 
 four-state-layout:
 	$(CHECK_PYTHON) scripts/four_state_sim --label layout --sim '$(CHECK_SIM)' --work $(CHECK_OUT)/four_state/layout \
-		$(CHECK_NETLIST_MODELS) $(CHECK_NETLIST_hdrcache) $(CHECK_NETLIST_hdr_slice)
+		$(FOUR_STATE_CASES) $(CHECK_NETLIST_MODELS) $(CHECK_NETLIST_hdrcache) $(CHECK_NETLIST_hdr_slice)
 
 # Scan shift of each level's netlist. The top takes the slice's netlist for its eight slices, so its
 # chains 0 to 3 run through them.

@@ -50,9 +50,13 @@
 
 module four_state_tb;
 
-  localparam int RESET_CYCLES = 40;
-  localparam int CHECK_FROM = 30;
   localparam int CYCLES = 400;
+
+  // Power-up resets, at the shortest that the integration notes allow unless given
+  int core_reset_cycles = 8;
+  int axi_reset_cycles = 4;
+  int clken_phase = 0;
+  int check_from;
 
   // Clocks, resets and test inputs
   logic clk = 1'b0;
@@ -106,16 +110,24 @@ module four_state_tb;
   int errors;
 
   initial begin
-    $display("four_state_tb: reset for %0d cycles, checks from cycle %0d to %0d", RESET_CYCLES, CHECK_FROM, CYCLES);
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    void'($value$plusargs("axi_reset_cycles=%d", axi_reset_cycles));
+    void'($value$plusargs("clken_phase=%d", clken_phase));
+
+    // Start checking once the later reset is released and the AXI reset, which passes four registers
+    // on the half-rate clock before it clears the AXI outputs, has reached them
+    check_from = (core_reset_cycles > axi_reset_cycles ? core_reset_cycles : axi_reset_cycles) + 8;
+    $display("four_state_tb: rst_n low for %0d cycles and axi_rst_n for %0d from power-up, axi_clken in phase %0d, checks from cycle %0d to %0d",
+             core_reset_cycles, axi_reset_cycles, clken_phase, check_from, CYCLES);
     for (cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
 
-      // Release both resets together, and open the AXI clock in every second cycle
-      rst_n = (cycle >= RESET_CYCLES);
-      axi_rst_n = (cycle >= RESET_CYCLES);
-      axi_clken = cycle[0];
+      // Release each reset after its own length, and open the AXI clock in every second cycle
+      rst_n = (cycle >= core_reset_cycles);
+      axi_rst_n = (cycle >= axi_reset_cycles);
+      axi_clken = cycle[0] ^ clken_phase[0];
 
-      if (cycle >= CHECK_FROM) begin
+      if (cycle >= check_from) begin
         `CHECK_THREAD(0)
         `CHECK_THREAD(1)
         `CHECK_THREAD(2)
@@ -141,7 +153,7 @@ module four_state_tb;
       end
     end
 
-    $display("four_state_tb: %0d unknown values on control outputs in %0d cycles", errors, CYCLES - CHECK_FROM);
+    $display("four_state_tb: %0d unknown values on control outputs in %0d cycles", errors, CYCLES - check_from);
     if (errors == 0) begin
       $display("FOUR STATE PASS");
     end
