@@ -118,14 +118,22 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
-active low, and you may assert and release them at any time. Each passes a
-two-stage synchronizer on its own clock and is then pipelined with the same
-depth to every slice and port stage. The depth and the first cycle in which a
+active low. After the power-up reset below, you may assert and release them at
+any time. Each passes a two-stage synchronizer on its own clock and is then
+pipelined with the same depth to every slice and port stage. The depth and the first cycle in which a
 request is accepted after release are given in *Phecda-HdrCache plan*,
 sections Top and Slice.
 
-* Hold ``rst_n`` low for at least 2 ``clk`` cycles and ``axi_rst_n`` low for
-  at least 2 ``axi_clk`` cycles (4 ``clk`` cycles with ``axi_clken``
+* At power-up, assert both resets together and hold ``rst_n`` low for at
+  least 8 ``clk`` cycles and ``axi_rst_n`` low for at least 4 ``clk`` cycles
+  with ``axi_clken`` running. The core loads CTRL's reset value into its copy
+  of CTRL only while its reset overlaps the AXI reset, so a shorter first core
+  reset can leave the slice enables, and with them the thread-port readies, at
+  arbitrary values until the AXI reset ends. Five cycles are the least at
+  which every control output is known in four-state simulation, and eight
+  allow for each synchronizer taking its reset one sample late.
+* Later, hold ``rst_n`` low for at least 2 ``clk`` cycles and ``axi_rst_n``
+  low for at least 2 ``axi_clk`` cycles (4 ``clk`` cycles with ``axi_clken``
   running), so that each synchronizer samples it.
 * While a domain is in reset, every ready and valid output of that domain is
   low. *Phecda-HdrCache plan* (section Top) gives the last edge at which a

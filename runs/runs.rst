@@ -86,4 +86,5 @@ Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps) 
 17   hdrcache clock tree          5d11a40    -35.1         -111       -167.8 (SS)  n/a       n/a        154,581    17-fill-progress
 17   hdrcache global route        5d11a40    -293.4 (est.) -232,892   -168.9 (SS)  0 edges   n/a        182,014    17-fill-progress
 17   hdrcache detailed route      5d11a40    -205.9        -87,894    +18.1 (FF)   n/a       0          198,005    17-fill-progress
+18   four-state, power-up resets  a121991    n/a           n/a        n/a          n/a       n/a        n/a        18-power-up-reset
 ==== ============================ ========== ============= ========== ============ ========= ========== ========== =================

@@ -69,7 +69,7 @@ with the layout and sign-off runs.
 | Gate-level simulation | every bench run | slice 22 of 22 (sign-off, run 17); top: not run on runs 16 and 17 (run 15: 22 of 22) | 17 |
 | Equivalence with the RTL | proved | slice routed netlist: sign-off equiv 6 of 6 and rtl 6 of 6 passed; top's routed netlist: sign-off equiv 6 of 6 and rtl 6 of 6 passed | 17 |
 | Scan chains, shift simulation | every chain shifts | slice 4 chains, 12,504 flops; top 8 chains, 143,272 flops through the slices, both on the routed netlists | 17 |
-| Four-state control outputs after reset | none unknown | none in 370 cycles on the routed netlists (run 17) and the RTL | 17 |
+| Four-state control outputs after reset | none unknown | none in 384 cycles from power-up at the shortest resets that the integration notes allow (`rst_n` 8 cycles, `axi_rst_n` 4, in both phases of `axi_clken`), on the RTL and run 17's synthesized and routed netlists; a first `rst_n` of 2 to 4 cycles leaves the thread-port readies unknown, so the notes ask for 8 at power-up | 17, 18 |
 | Cells | 1.5 x 68,000 a level | slice 44,469, top 102,112 synthesized (sign-off's size check passed at both levels) | 17 |
 | Outline | aspect 6:1 to 7:1 | 1,388.3 x 214.65 um (6.47:1, 297,996 um2), slice 158.544 x 123.66 um, both sized from their synthesized area; not frozen | 17 |
 
