@@ -25,7 +25,7 @@ flow_stage = @mkdir -p $(dir $(1)) && echo "layout: $(3) $(notdir $(basename $(1
 
 .PHONY: slice-floorplan slice-place slice-cts slice-groute slice-route slice-final slice-views slice-gds \
 	top-floorplan top-place top-congestion top-cts top-groute top-route top-final top-gds \
-	layout-place layout-route layout-final layout-check layout-pictures
+	slice-b0 layout-place layout-route layout-final layout-check layout-pictures
 
 slice-floorplan: $(SLICE_DIR)/2_3_pdn.odb
 slice-place: $(SLICE_DIR)/3_place.odb
@@ -35,6 +35,7 @@ slice-route: $(SLICE_DIR)/5_2_route.odb
 slice-final: $(SLICE_DIR)/final.def
 slice-views: $(SLICE_VIEWS)
 slice-gds: $(SLICE_DIR)/final.gds
+slice-b0: $(SLICE_DIR)/b0/final.def $(SLICE_DIR)/b0/final.gds
 top-floorplan: $(TOP_DIR)/2_3_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-congestion: $(TOP_DIR)/reports/3_4_congestion.south_band.rpt
@@ -68,6 +69,7 @@ STAGE_INPUTS_5_1_groute := flow/groute.tcl
 STAGE_INPUTS_5_2_route := flow/droute.tcl
 STAGE_INPUTS_6_final := flow/finish.tcl
 STAGE_INPUTS_7_gds := flow/gds.py
+STAGE_INPUTS_b0 := flow/b0.tcl constraints/b0.sdc
 STAGE_INPUTS_hdr_slice_2_1_floorplan := flow/hdr_slice/floorplan.tcl $(SLICE_FLOW)
 STAGE_INPUTS_hdr_slice_2_3_pdn := flow/hdr_slice/pdn.tcl
 STAGE_INPUTS_hdr_slice_3_place := flow/hdr_slice/place.tcl
@@ -103,6 +105,15 @@ $(1)/5_2_route.odb: $(1)/5_1_groute.odb $(1)/stamps/5_2_route.sha
 
 $(1)/final.odb $(1)/final.def $(1)/final.v &: $(1)/$(FINAL_FROM_$(2)).odb $(1)/stamps/6_final.sha
 	$$(call flow_stage,$(1)/logs/6_final.log,flow/finish.tcl,$(2),FINAL_FROM=$(FINAL_FROM_$(2)))
+
+$(1)/b0/final.odb $(1)/b0/final.def $(1)/b0/final.v &: $(1)/final.odb $(1)/stamps/b0.sha
+	$$(call flow_stage,$(1)/logs/b0.log,flow/b0.tcl,$(2))
+
+$(1)/b0/final.gds: $(1)/b0/final.def $(1)/stamps/7_gds.sha
+	@echo "layout: $(2) B0 gds"
+	@QT_QPA_PLATFORM=offscreen $$(KLAYOUT) -zz -r flow/gds.py -rd level=$(2) -rd def=$(1)/b0/final.def \
+		-rd out=$$@ > $(1)/logs/b0_gds.log 2>&1 || { tail -n 30 $(1)/logs/b0_gds.log; exit 1; }
+	@tail -n 3 $(1)/logs/b0_gds.log
 
 $(1)/final.gds: $(1)/final.def $(1)/stamps/7_gds.sha
 	@echo "layout: $(2) gds"

@@ -1,0 +1,95 @@
+# B0 hold and transition ECO
+
+set level $::env(LEVEL)
+set flow_dir [file normalize [file dirname [info script]]]
+source $flow_dir/common.tcl
+
+set b0_dir $block_dir/b0
+set report_dir $b0_dir/reports
+file mkdir $report_dir
+
+# Open the routed A0 level under B0's limits
+open_stage final {slow fast}
+read_constraints_after_tree
+read_sdc $sdc_dir/b0.sdc
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Report what B0 finds on the A0 wires
+proc report_b0 {file} {
+  set out [open $file w]
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    puts $out [format "hold %s WNS %.1f" $scene [worst_slack -min -scene $scene]]
+  }
+  puts $out [format "setup slow WNS %.1f" [worst_slack -max -scene slow]]
+  puts $out [format "slew violations %d" [sta::max_slew_violation_count]]
+  close $out
+  report_check_types -max_slew -violators >> $file
+  report_checks -path_delay min -group_path_count 5 -format end >> $file
+  puts [exec head -n 4 $file]
+}
+report_b0 $report_dir/b0_before.rpt
+
+# Keep every A0 cell where it stands, so that only new and resized cells move
+set block [ord::get_db_block]
+set a0_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set a0_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair transitions to 90 ps and hold at both corners on the routed wires.
+# The hold margin covers the few picoseconds between this extraction and
+# sign-off's at the fast corner.
+set b0_hold_margin 2
+remove_fillers
+global_route -start_incremental
+unset_dont_use $hold_cells
+lift_scan_enable
+repair_design -slew_margin 0 -cap_margin 10
+hold_scan_enable
+repair_timing -hold -hold_margin $b0_hold_margin -max_buffer_percent 2
+set_dont_use $hold_cells
+
+# Legalize the new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $a0_cells $name] && [dict get $a0_cells $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $a0_cells $name]} {
+    incr added
+  } elseif {[dict get $a0_cells $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "B0: $added cells added, $resized resized"
+
+# Route the changes and fill the rows again
+global_route -end_incremental
+detailed_route -output_drc $report_dir/b0.drc.rpt -verbose 1
+filler_placement $filler_cells
+connect_supplies
+check_placement
+check_antennas -report_file $report_dir/b0.antenna.rpt
+
+# Write the B0 level and time it on its own wires
+write_db $b0_dir/final.odb
+write_def $b0_dir/final.def
+write_verilog -remove_cells {TAPCELL_* FILLER* DECAP*} $b0_dir/final.v
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $b0_dir/final.spef
+report_b0 $report_dir/b0_after.rpt
+report_utilization $report_dir/b0.util.rpt
+puts "Saved $b0_dir/final.odb"
