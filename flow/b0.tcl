@@ -37,37 +37,65 @@ foreach inst [$block getInsts] {
   dict set a0_cells [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair transitions to 90 ps and hold at both corners on the routed wires.
-# The hold margin covers the few picoseconds between this extraction and
-# sign-off's at the fast corner.
-set b0_hold_margin 2
-remove_fillers
-global_route -start_incremental
-unset_dont_use $hold_cells
-lift_scan_enable
-repair_design -slew_margin 0 -cap_margin 10
-hold_scan_enable
-repair_timing -hold -hold_margin $b0_hold_margin -max_buffer_percent 2
-set_dont_use $hold_cells
-
-# Legalize the new and resized cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $a0_cells $name] && [dict get $a0_cells $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc legalize_changes {} {
+  global block a0_cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $a0_cells $name] && [dict get $a0_cells $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# Repair transitions to 90 ps and hold at both corners on the routed wires,
+# then route the changes. A hold buffer that legalization puts far from its
+# load can leave a slow net of its own, so a second round repairs what the
+# first one's wires show. The hold margin covers the few picoseconds between
+# this extraction and sign-off's at the fast corner.
+set b0_hold_margin 2
+for {set round 1} {$round <= 3} {incr round} {
+  remove_fillers
+  global_route -start_incremental
+  unset_dont_use $hold_cells
+  lift_scan_enable
+  repair_design -slew_margin 0 -cap_margin 10
+  hold_scan_enable
+  puts [format "B0 round %d: hold fast WNS %.1f after the transition repair" $round [worst_slack -min -scene fast]]
+  # Repair hold only where it is under the margin: with every endpoint above
+  # it, the repair still added 348 buffers in the slice's first trial
+  if {[worst_slack -min -scene fast] < $b0_hold_margin || [worst_slack -min -scene slow] < $b0_hold_margin} {
+    repair_timing -hold -hold_margin $b0_hold_margin -max_buffer_percent 2
+  }
+  set_dont_use $hold_cells
+  legalize_changes
+  filler_placement $filler_cells
+  connect_supplies
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/b0.drc.rpt -verbose 1
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  set slow_pins [sta::max_slew_violation_count]
+  puts [format "B0 round %d: %d pins over the transition limit, hold fast WNS %.1f, setup slow WNS %.1f" \
+    $round $slow_pins [worst_slack -min -scene fast] [worst_slack -max -scene slow]]
+  if {$slow_pins == 0 && [worst_slack -min -scene fast] >= 0} {
+    break
+  }
 }
+
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[string match {FILLER*} [[$inst getMaster] getName]] || [string match {DECAP*} [[$inst getMaster] getName]]} {
+    continue
+  }
   if {![dict exists $a0_cells $name]} {
     incr added
   } elseif {[dict get $a0_cells $name] ne [[$inst getMaster] getName]} {
@@ -75,20 +103,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "B0: $added cells added, $resized resized"
-
-# Route the changes and fill the rows again
-global_route -end_incremental
-detailed_route -output_drc $report_dir/b0.drc.rpt -verbose 1
-filler_placement $filler_cells
 connect_supplies
-check_placement
 check_antennas -report_file $report_dir/b0.antenna.rpt
 
 # Write the B0 level and time it on its own wires
 write_db $b0_dir/final.odb
 write_def $b0_dir/final.def
 write_verilog -remove_cells {TAPCELL_* FILLER* DECAP*} $b0_dir/final.v
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $b0_dir/final.spef
 report_b0 $report_dir/b0_after.rpt
 report_utilization $report_dir/b0.util.rpt
