@@ -34,7 +34,7 @@ endef
 
 FORCE:
 
-.PHONY: all lint sim model synth synth-slice synth-top eq eq-slice eq-top \
+.PHONY: all lint sim model synth synth-slice synth-top eq eq-slice eq-top eq-slice-b0 \
 	signoff-early signoff-early-slice signoff-early-top signoff signoff-slice signoff-top power-sources \
 	ci ci-checks signoff-routed signoff-routed-slice signoff-routed-top progress-probe clean
 
@@ -117,6 +117,17 @@ $(BUILD)/hdrcache/eq/inputs.sha: $(LAST_NETLIST_hdrcache) FORCE
 $(BUILD)/hdrcache/eq/pass: $(BUILD)/hdrcache/eq/inputs.sha
 	@rm -f $@
 	@$(call equiv_run,hdrcache,$(LAST_NETLIST_hdrcache),$(TOP_SYNTH),$(BUILD)/hdrcache/eq/work,$(TOP_SYNTH_RTL))
+	@touch $@
+
+# Equivalence of the slice's B0 netlist with the RTL
+eq-slice-b0: $(BUILD)/hdr_slice/b0/eq/pass
+
+$(BUILD)/hdr_slice/b0/eq/inputs.sha: $(SLICE_DIR)/b0/final.v FORCE
+	$(call stamp,$@,$(SLICE_DIR)/b0/final.v $(SLICE_RTL) $(EQUIV_SCRIPT) tools/tools.mk,$(EQUIV_VERSION) $(SYNTH_VERSION))
+
+$(BUILD)/hdr_slice/b0/eq/pass: $(BUILD)/hdr_slice/b0/eq/inputs.sha
+	@rm -f $@
+	@$(call equiv_run,hdr_slice,$(SLICE_DIR)/b0/final.v,$(SLICE_SYNTH),$(BUILD)/hdr_slice/b0/eq/work,$(SLICE_RTL))
 	@touch $@
 
 # Constraints and taps before routing, on the placed DEF where the layout names one, else on the netlist
