@@ -673,7 +673,6 @@ on each level's routed A0 database, with its own sign-off configuration.
 Status
 ------
 
-No synthesis, placement or timing run has been made on this design yet. Every
-size, wire-delay and clock figure above is a hand estimate from the kit's
-Liberty tables, its layer values and the macro's typical view, and the runs
-table records the measured figures as they come.
+Every size, wire-delay and clock figure above is a hand estimate from the
+kit's Liberty tables, its layer values and the macro's typical view, made
+before the first synthesis. The runs table records the measured figures.

@@ -45,8 +45,8 @@ with the layout and sign-off runs.
 |---|---|---|---|
 | Setup WNS, slice, all modes and corners | >= 0 | +14.8 ps (SS, `func`), from the sign-off slack check, which passed 36 of 36 (paths through the SRAMs are estimates: typical-only views) | 17 |
 | Hold WNS, slice, all modes and corners | >= 0 | +10.8 ps (FF), sign-off | 17 |
-| Setup WNS, top, `func`, SS | >= 0 | -205.9 ps (TNS -87,894 ps) from the flow's extraction (`u_commit_xbar.g_column[1].g_port[2].u_lane.head_data[237]`, then group 1's `claim[2]`); sign-off's slack check had not ended at the stop, and its STA reports give -222.1 ps at SS (group 1's `claim[3]` into `claim[2]`) and +37.4 ps at TT: **missed** | 17 |
-| Hold WNS, top | >= 0 | flow: +29.1 ps at SS, +18.1 ps at FF; on sign-off's parasitics (the B0 check's timing) 3,790 endpoints under 5 ps at FF in `func`, down to -25.8 ps at the thread-port input registers (`u_thr_pipe5.input_data`), none under 5 ps at SS in either mode; the slack check's STA reports (not ended) give +5.0 ps at SS and -7.9 ps at TT in `func` (`thr5_rsp_ready` into a clock gate's enable) and -20.4 ps at FF (`thr5_req_data[14]` into `u_thr_pipe5.input_data[14]`, the thread-port inputs), `shift` not reported by the stop: **missed** | 17 |
+| Setup WNS, top, `func`, SS | >= 0 | -222.1 ps from the sign-off slack check (2,103 endpoints; group 1's `claim[3]` into `claim[2]` of the commit crossbar), -205.9 ps (TNS -87,894 ps) in the flow's extraction; `shift` met: **missed** | 17 |
+| Hold WNS, top | >= 0 | sign-off slack check: -20.4 ps at FF (`thr5_req_data[14]` into `u_thr_pipe5.input_data[14]`, the thread-port inputs, 2,261 endpoints) and -7.9 ps at TT (`thr5_rsp_ready` into a clock gate's enable), the same in `func` and `shift`; the flow's extraction gives +29.1 ps at SS and +18.1 ps at FF: **missed** | 17 |
 | Top routing | no violation | the router's last pass reports no violation (run 16: 43); sign-off's routing check not run | 17 |
 | SLVT share | <= 25% of cells | 20.15% slice, 9.88% top (routed) | 17 |
 | Hold buffers | < 7% of cell area, aim 5% | 4.77% slice, 5.09% top (routed; run 16: 11.95%), the top over the aim | 17 |
@@ -55,7 +55,7 @@ with the layout and sign-off runs.
 | Insertion delay, skew, flat | <= 650 ps, <= 120 ps | SS: 1,073.0 ps and 255.7 ps; FF: 774.9 ps and 153.8 ps, on the sign-off group runs' parasitics (the latest are the AXI4-Lite registers behind their clock gate): **missed** | 17 |
 | Flat timing, both levels | setup and hold >= 0 | not run: the project's script compares with each level's whole sign-off report, and the top has none | 17 |
 | Port register skew, slice | 5% of the period | 11.2 ps, sign-off (clocks check 10 of 10) | 17 |
-| Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off (electrical passed); top: 31 pins over at SS in the slack check's STA report (not ended), worst 283.5 ps at `load_slew151724/A` and `u_slice4/test_mode` (the `test_mode` net to the slices), then clock-gate subtrees at 190 to 196 ps: **missed** | 17 |
+| Max transition, data | 120 ps (A0) | slice: no pin over at any corner, sign-off (electrical passed); top, sign-off electrical check: 31 pins over at SS, 27 at TT, 26 at FF, worst 283.5 ps at `load_slew151724/A` and `u_slice4/test_mode` (the `test_mode` net to the slices), then clock-gate subtrees up to 202.9 ps: **missed** | 17 |
 | Power, workload | none | slice 46.30 mW (sign-off, run 17, SRAMs 35.17 mW at the 5 mW the limits state); top 521.09 mW on run 16's layout with each slice copy at its sign-off power (46.44 mW, run 16), 371.52 mW of it the slices (`runs/excerpts/hdrcache_power_ir_run16.txt`); on run 17's layout the power check passed (3 of 3, at 46.30 mW a slice copy) and its total is written only when the run ends, which with the IR check it had not at the stop | 16, 17 |
 | Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off | 17 |
 | Static IR drop, top share | 2% | VDD 2.42% (17 mV at `u_slice2`), VSS 6.71% (47 mV at `u_slice5`), on run 16's layout with the slices' current; not measured on run 17's layout (its run had not ended at the stop): **missed** | 16, 17 |
@@ -103,10 +103,10 @@ Open, each with its figure in `signoff/pending`:
 
 - The top's sign-off. No whole run of the top has ended. Run 17's checks
   ran in groups on the routed top. Passed: lock, size, design, structure,
-  equiv (6 of 6), rtl (6 of 6), placement, crossings and power. Parasitics,
-  levels, LVS, macros, grid, slack, electrical, clocks, sdc, constrained,
-  exceptions, corners and IR had not ended at the stop; the slack
-  check's STA reports are read above. DRC was not run: at the top it cuts the
+  equiv (6 of 6), rtl (6 of 6), placement, crossings, power, parasitics and
+  corners. Slack and electrical ended open (below). Levels, LVS, macros,
+  grid, clocks, sdc, constrained, exceptions and IR had not ended at the
+  stop. DRC was not run: at the top it cuts the
   GDS into about 600 windows at about 7 minutes a window and job (run 14),
   hours beyond the time this run had. The routing check was not run (it had
   not ended after two hours in run 15); the router's last pass reports no
@@ -119,13 +119,13 @@ Open, each with its figure in `signoff/pending`:
   ps through 9 rounds. Hold at FF on sign-off's parasitics: 3,790 endpoints
   under 5 ps, down to -25.8 ps at the thread-port input registers, where the
   flow's extraction gives +18.1 ps; the cause of that gap between the flow's
-  and sign-off's FF hold (20 to 45 ps, since run 15) is not found. The reset
-  pins' shift-mode hold, missed by -66.3 ps in run 16, is repaired in the
-  tree stage now, and the B0 check finds no hold endpoint under 5 ps at SS in
-  `shift`; sign-off's shift report had not come by the stop.
-- Electrical at the top: 31 pins over the 120 ps slew limit at SS, the worst
-  on the `test_mode` net into the slices (283.5 ps) and on clock-gate
-  subtrees (190 to 196 ps).
+  and sign-off's FF hold (20 to 45 ps, since run 15) is not found. The slack
+  check gives the same hold misses in `shift` as in `func` (-7.9 ps at TT,
+  -20.4 ps at FF); the reset pins' shift-mode hold, missed by -66.3 ps in run
+  16, is repaired in the tree stage now.
+- Electrical at the top: 31 pins over the 120 ps slew limit at SS, 27 at TT
+  and 26 at FF, the worst on the `test_mode` net into the slices (283.5 ps at
+  SS) and on clock-gate subtrees (up to 202.9 ps at FF).
 - B0 exposure at the top: 2.50% against 1.5%, from the FF hold endpoints
   above (run 16's 35 ps hold target gave 0.57% but 11.95% hold buffers).
 - The top's IR drop with the slices' current: 2.42% on VDD and 6.71% on VSS
