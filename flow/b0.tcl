@@ -37,21 +37,32 @@ foreach inst [$block getInsts] {
   dict set a0_cells [$inst getName] [[$inst getMaster] getName]
 }
 
+# Lock placed and firm cells alike: the tree's cells are firm, and one clock
+# gate moved by a site when only placed cells were locked
 proc legalize_changes {} {
   global block a0_cells
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    set status [$inst getPlacementStatus]
     if {[dict exists $a0_cells $name] && [dict get $a0_cells $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && $status in {PLACED FIRM}} {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked $inst $status
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  set moved 0
+  foreach {inst status} $locked {
+    set before([$inst getName]) [$inst getLocation]
   }
+  detailed_placement
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+    if {[$inst getLocation] ne $before([$inst getName])} {
+      incr moved
+    }
+  }
+  puts "B0: [expr {[llength $locked] / 2}] A0 cells locked, $moved of them moved"
 }
 
 # Repair transitions to 90 ps and hold at both corners on the routed wires,
