@@ -33,12 +33,30 @@ report_b0 $report_dir/b0_before.rpt
 # Keep every A0 cell where it stands, so that only new and resized cells move
 set block [ord::get_db_block]
 set a0_cells [dict create]
+set a0_places [dict create]
 foreach inst [$block getInsts] {
   dict set a0_cells [$inst getName] [[$inst getMaster] getName]
+  dict set a0_places [$inst getName] [$inst getLocation]
 }
 
 # Lock placed and firm cells alike: the tree's cells are firm, and one clock
 # gate moved by a site when only placed cells were locked
+# Put back every A0 cell that a repair moved without resizing it. The
+# transition repair moved a clock gate by a site, and the clock tree is frozen.
+proc restore_a0_places {} {
+  global block a0_cells a0_places
+  set restored 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $a0_places $name] && [dict get $a0_cells $name] eq [[$inst getMaster] getName]
+        && [$inst getLocation] ne [dict get $a0_places $name]} {
+      $inst setLocation {*}[dict get $a0_places $name]
+      incr restored
+    }
+  }
+  puts "B0: $restored A0 cells put back where A0 placed them"
+}
+
 proc legalize_changes {} {
   global block a0_cells
   set locked {}
@@ -85,6 +103,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_timing -hold -hold_margin $b0_hold_margin -max_buffer_percent 2
   }
   set_dont_use $hold_cells
+  restore_a0_places
   legalize_changes
   filler_placement $filler_cells
   connect_supplies
