@@ -87,4 +87,8 @@ Run  Level and stage              Commit     WNS (ps)      TNS (ps)   Hold (ps) 
 17   hdrcache global route        5d11a40    -293.4 (est.) -232,892   -168.9 (SS)  0 edges   n/a        182,014    17-fill-progress
 17   hdrcache detailed route      5d11a40    -205.9        -87,894    +18.1 (FF)   n/a       0          198,005    17-fill-progress
 18   four-state, power-up resets  a121991    n/a           n/a        n/a          n/a       n/a        n/a        18-power-up-reset
+19   hdr_slice B0 ECO, trial 3    1403097    -5.6          n/a        +5.1 (FF)    n/a       0          63,176     19-slice-b0
+19   hdr_slice B0 sign-off, part  1403097    +11.4         0          +5.8 (FF)    n/a       n/a        63,176     19-slice-b0
+19   hdr_slice B0 ECO             caa5777    -5.0          n/a        +5.0 (FF)    n/a       0          63,175     19-slice-b0
+19   hdr_slice B0 sign-off, part  caa5777    +11.8         0          +5.8 (FF)    n/a       n/a        63,175     19-slice-b0
 ==== ============================ ========== ============= ========== ============ ========= ========== ========== =================

@@ -14,30 +14,37 @@ at its west end.
 
 ![Routed top, run 17](doc/images/hdrcache_routed.png)
 
-**Status: the slice is signed off at run 17 (SIGNOFF PASS); the top is
-routed with no router violation but not signed off, and RTL freeze is not
-declared.** Run 17 mended a liveness fault of the slice (RTL `3be7ec9`): a
-fill line or a commit stream whose thread had an edit in a write buffer
-waited without bound behind READs of that bank in every cycle. Such a drain
-now goes ahead of requests and commit reads, and the interface gives a fill
-beat a bound of 460 cycles from the read port, derived in the plan; the
-slice's share (25 edges from its pins) is timed by `make progress-probe`,
-which now runs in CI. Both levels were built again. The slice's whole
-sign-off run ended with SIGNOFF PASS, 27 checks passed (setup +14.8 ps,
-hold +10.8 ps, 46.30 mW, IR drop 0.39%;
-`runs/excerpts/hdr_slice_signoff_run17.txt`). The top routed with no router
-violation; the flow's extracted timing gives setup -205.9 ps (TNS -87,894
-ps) and hold +29.1 ps (SS) and +18.1 ps (FF), and hold buffers are 5.09% of
-the cell area. Its sign-off checks ran in groups and had not all ended at
-the stop (see below). The top's power with each slice at its sign-off power
+**Status: the slice is signed off at run 17 (SIGNOFF PASS); its B0 revision
+is built (run 19) but has no whole sign-off run; the top is routed with no
+router violation but not signed off, and RTL freeze is not declared.**
+
+Run 19 built the slice's B0 revision, the hold and transition ECO, as a
+scripted stage on the routed A0 slice (`make slice-b0`, `flow/b0.tcl`): 51
+cells added and 64 resized, no pin over B0's 90 ps, and the netlist proved
+equal to the RTL. On its last build, sign-off checks of its B0
+configuration (`signoff/hdr_slice_b0.toml`) passed slack (setup +11.8 ps,
+hold +5.8 ps with 10 ps of hold uncertainty), electrical (worst 88.6 ps
+against 90), routing, frozen and equivalence; lock, size, LVS, rtl and
+eight more passed on the trial before it
+([runs/19-slice-b0](runs/19-slice-b0.rst)). Run 18 ran the four-state check
+from power-up at the shortest resets that the integration notes allow; they
+now ask for `rst_n` low for at least 8 cycles at power-up
+([runs/18-power-up-reset](runs/18-power-up-reset.rst)). Run 17 rebuilt both
+levels after a liveness mend of the slice (RTL `3be7ec9`): the slice's whole
+sign-off run ended with SIGNOFF PASS, 27 checks passed (setup +14.8 ps, hold
++10.8 ps, 46.30 mW, IR drop 0.39%;
+`runs/excerpts/hdr_slice_signoff_run17.txt`). The top's sign-off slack check
+gives setup -222.1 ps at SS and hold -20.4 ps at FF, and 31 pins are over
+the slew limit at SS. The top's power with each slice at its sign-off power
 is 521.09 mW and its IR drop 2.42% (VDD) and 6.71% (VSS) against 2%, both
 measured on run 16's layout. Short commits miss one line per cycle (0.400
 for one-line commits). Figures come from the runs in
-[runs/](runs/runs.rst): run 17 is the rebuild above
-([runs/17-fill-progress](runs/17-fill-progress.rst)), run 16 the one
-before it. The clean-clone CI run of commit `ad7a3a9` (the last change to
-code, bench, flow or Makefile) passed in 79 minutes, on a machine shared
-with the layout and sign-off runs.
+[runs/](runs/runs.rst), each named in the table below. A clean-clone CI run
+of commit `771ccd5` passed every step but the slice's routed sign-off
+checks, whose timing process was stopped by a command meant for another run;
+that step (`make signoff-routed`) passed when run again in the same clone.
+Later commits change only the B0 stage, its equivalence target, documents
+and run records.
 
 ## Targets and results
 
@@ -59,7 +66,8 @@ with the layout and sign-off runs.
 | Power, workload | none | slice 46.30 mW (sign-off, run 17, SRAMs 35.17 mW at the 5 mW the limits state); top 521.09 mW on run 16's layout with each slice copy at its sign-off power (46.44 mW, run 16), 371.52 mW of it the slices (`runs/excerpts/hdrcache_power_ir_run16.txt`); on run 17's layout the power check passed (3 of 3, at 46.30 mW a slice copy) and its total is written only when the run ends, which with the IR check it had not at the stop | 16, 17 |
 | Static IR drop, slice share | 1% | 0.39% (2.7 mV), sign-off | 17 |
 | Static IR drop, top share | 2% | VDD 2.42% (17 mV at `u_slice2`), VSS 6.71% (47 mV at `u_slice5`), on run 16's layout with the slices' current; not measured on run 17's layout (its run had not ended at the stop): **missed** | 16, 17 |
-| B0 exposure | <= 1.5% of instances | slice 0.06% (41 instances); top 2.50% (3,793 hold endpoints under 5 ps at FF and 1,159 nets over 90 ps, of 198,013 instances), on the sign-off runs' parasitics: top **missed** (run 16: 0.57%, with the 35 ps hold target) | 17 |
+| B0 exposure | <= 1.5% of instances | slice 0.06% (41 instances); top 2.50% (3,793 hold endpoints under 5 ps at FF and 1,159 nets over 90 ps, of 198,013 instances), on the sign-off runs' parasitics: top **missed** | 17 |
+| B0 revision, slice | 10 ps hold uncertainty, 90 ps transition, setup, SLVT and hold-buffer limits kept, at most 3% of instances changed | 51 added and 64 resized (0.18%); sign-off checks: setup +11.8 ps (SS), hold +5.8 ps (FF), worst transition 88.6 ps, frozen and equiv passed; SLVT 20.19%, hold buffers 4.78% (trial before the last); equal to the RTL; no whole sign-off run | 19 |
 | Read latency | <= 8 cycles | 7 cycles | bench |
 | Slice lines per cycle | >= 1.0 | 1.0 | bench |
 | Commit lines per cycle | >= 1.0 | 0.400, the slowest slice over commit lengths of 1 to 8 lines: 0.400, 0.615 and 0.857 for one to three lines, 1.000 from four lines up; a COMMIT holds one of its port's 8 response credits until its response leaves: **missed** | bench |
@@ -105,14 +113,13 @@ Open, each with its figure in `signoff/pending`:
   ran in groups on the routed top. Passed: lock, size, design, structure,
   equiv (6 of 6), rtl (6 of 6), placement, crossings, power, parasitics and
   corners. Slack and electrical ended open (below). Levels, LVS, macros,
-  grid, clocks, sdc, constrained, exceptions and IR had not ended at the
-  stop. DRC was not run: at the top it cuts the
-  GDS into about 600 windows at about 7 minutes a window and job (run 14),
-  hours beyond the time this run had. The routing check was not run (it had
+  grid, clocks, sdc, constrained, exceptions and IR have not ended. DRC was
+  not run: at the top it cuts the GDS into about 600 windows at about 7
+  minutes a window and job (run 14), hours beyond the time a run had. The routing check was not run (it had
   not ended after two hours in run 15); the router's last pass reports no
   violation. Gatesim was not run at the top.
 - The top's timing: setup -205.9 ps in the flow's extraction and -222.1 ps
-  in sign-off's STA report at SS, in the commit crossbar's group arbiters and
+  in sign-off's slack check at SS, in the commit crossbar's group arbiters and
   lanes (a group's `claim` register into the next group's select through the
   lane between them, about 350 um of wire in one cycle) and the fill
   crossbar's group registers; the repair on routed wires kept setup at -206
@@ -147,9 +154,16 @@ Open, each with its figure in `signoff/pending`:
   late against 450 ps).
 - The slice's tree insertion (236.0 ps against 200 ps) and its port budgets,
   not measured since run 10.
-- Hand-off: the Makefile has no `views` target, the top's hand-off views
-  (LEF, Liberty, SDC) are not written, and the B0 revision (the hold and
-  transition ECO) is not built.
+- Hand-off: the Makefile has no `views` target, and the top's hand-off views
+  (LEF, Liberty, SDC) are not written.
+- B0. The slice's B0 has no whole sign-off run: on its last build, the
+  checks named in [runs/19-slice-b0](runs/19-slice-b0.rst) ran, and bench,
+  coverage, mutants, gatesim, power, IR drop, DRC, clocks, levels, goals,
+  faults and record were not run on any B0 build. Its hold repair added 348
+  buffers in a trial where no endpoint was under its margin, for a reason
+  not found; the stage now skips it in that case. The slice's views are
+  still A0's. The top's B0 is not built, because the top's A0 misses setup
+  and hold.
 - RTL freeze. The top's setup is not met and its cause lies in the
   crossbars' structure, and the commit rate calls for an RTL change, so the
   outline above is the current netlists', not frozen.
@@ -186,6 +200,7 @@ Everything is built by `make` from the committed files into `build/`:
 | `make ci` | the test command: the progress probe, bench, coverage and mutants, synthesis, layout as far as CI takes it (the slice to GDS views, the top through its clock tree), early and routed sign-off checks, equivalence, the floorplan check and the project's own checks (60 to 90 minutes on 15 cores, above the 30 minutes aimed at) |
 | `make synth`, `make eq` | synthesis and equivalence of both levels |
 | `make layout-final` | both levels to GDS, with pictures |
+| `make slice-b0`, `make eq-slice-b0` | the slice's B0 revision (hold and transition ECO on the routed A0 slice, to `build/hdr_slice/b0/`) and its equivalence with the RTL; sign-off with `signoff/hdr_slice_b0.toml` |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (outside CI) |
 | `make model` | the protocol models (outside CI, needs Rumur) |
 | `make progress-probe` | the slice's progress under bank traffic: fill and commit beside READs of their bank in every cycle, and every fill line timed against 25 edges under random traffic (in CI) |
