@@ -26,7 +26,7 @@ either corner is under a 2 ps margin, the A0 cells that a repair moved put
 back, legalization with every unchanged A0 cell locked, fillers, and an
 incremental route. The slice needed two rounds.
 
-Three trials led to that form:
+Two trials led to that form:
 
 * One round with a hold repair at every run left 13 pins over 90 ps (up to
   180 ps). The hold repair had added 348 hold buffers although no endpoint
